@@ -1,0 +1,344 @@
+// Residual and 8x8 Hadamard SATD per quadrant
+//
+// Each prediction slice is subtracted from its source row and transformed
+// along the row, then added with the sign of its row into 64 column
+// accumulators per slice position, so after a band's eighth row the
+// accumulators hold the quadrant's 2-D transform. The accumulator banks
+// rotate every cycle, which brings each slice position's bank back to the
+// adders exactly when the next row reaches that position, and a band's
+// first row overwrites them. A pipelined absolute-sum tree then turns each
+// finished quadrant into its SATD.
+
+module residual_satd #(
+    parameter int FILTER_COLUMNS = 8
+) (
+    input  logic                                        clk,
+    input  logic                                        rst,
+    input  logic                                        scan_en,
+
+    // segment control from window_read
+    input  logic                                        seg_valid,
+    input  logic                                        seg_set,
+    input  logic [$clog2(16/FILTER_COLUMNS)-1:0]        seg_part,
+    input  logic [4:0]                                  seg_row,
+    input  logic                                        seg_last,
+    input  logic [1:0]                                  seg_phase_y,
+    input  logic [7:0]                                  seg_tag,
+
+    // predictions from both filter sets
+    input  logic [FILTER_COLUMNS*10-1:0]                luma_pred,
+    input  logic [FILTER_COLUMNS*10-1:0]                half_pred,
+
+    // source row read
+    output logic                                        src_rd_valid,
+    output logic                                        src_rd_buffer,
+    output logic [3:0]                                  src_rd_row,
+    input  logic [159:0]                                src_rd_data,
+
+    // quadrant SATDs
+    output logic                                        satd_valid,
+    output logic [16:0]                                 satd_quad0,
+    output logic [16:0]                                 satd_quad1,
+    output logic [16:0]                                 satd_quad2,
+    output logic [16:0]                                 satd_quad3,
+    output logic [7:0]                                  satd_tag
+);
+
+    localparam int PARTS = 16 / FILTER_COLUMNS;
+    localparam int PART_BITS = $clog2(PARTS);
+    localparam int QUAD_PARTS = 8 / FILTER_COLUMNS;
+    localparam int SPAN = $clog2(FILTER_COLUMNS);
+    localparam int ROW_WIDTH = 11 + SPAN;
+
+    // output row of this segment row
+    logic [4:0] skipped_rows;
+    logic       emit;
+    logic [3:0] out_row;
+
+    always_comb begin
+        if (seg_phase_y == 2'd0) begin
+            skipped_rows = 5'd0;
+        end else if (seg_set) begin
+            skipped_rows = 5'd5;
+        end else begin
+            skipped_rows = 5'd7;
+        end
+    end
+
+    assign emit = seg_valid && (seg_row >= skipped_rows);
+    assign out_row = 4'(seg_row - skipped_rows);
+
+    // stage valids
+    logic valid_c2;
+    logic valid_c3;
+    logic valid_c4;
+    logic valid_c5;
+    logic valid_c6;
+    logic done_c7;
+    logic done_c8;
+    logic done_c9;
+    logic done_c10;
+    logic band_end_c6;
+    logic last_quad_c9;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            src_rd_valid <= 1'b0;
+            valid_c2 <= 1'b0;
+            valid_c3 <= 1'b0;
+            valid_c4 <= 1'b0;
+            valid_c5 <= 1'b0;
+            valid_c6 <= 1'b0;
+            done_c7 <= 1'b0;
+            done_c8 <= 1'b0;
+            done_c9 <= 1'b0;
+            done_c10 <= 1'b0;
+            satd_valid <= 1'b0;
+        end else begin
+            src_rd_valid <= emit;
+            valid_c2 <= src_rd_valid;
+            valid_c3 <= valid_c2;
+            valid_c4 <= valid_c3;
+            valid_c5 <= valid_c4;
+            valid_c6 <= valid_c5;
+            done_c7 <= valid_c6 && band_end_c6;
+            done_c8 <= done_c7;
+            done_c9 <= done_c8;
+            done_c10 <= done_c9;
+            satd_valid <= done_c9 && last_quad_c9;
+        end
+    end
+
+    // unit clock gate
+    logic gate_enable;
+    logic gated_clk;
+
+    assign gate_enable = emit || src_rd_valid || valid_c2 || valid_c3 || valid_c4 || valid_c5 || valid_c6
+                      || done_c7 || done_c8 || done_c9 || done_c10 || rst;
+
+    clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (gate_enable),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+    );
+
+    // control pipeline
+    logic                 set_c1;
+    logic                 set_c2;
+    logic                 set_c3;
+    logic                 set_c4;
+    logic [PART_BITS-1:0] part_c1;
+    logic [PART_BITS-1:0] part_c2;
+    logic [PART_BITS-1:0] part_c3;
+    logic [PART_BITS-1:0] part_c4;
+    logic [PART_BITS-1:0] part_c5;
+    logic [PART_BITS-1:0] part_c6;
+    logic [3:0]           row_c2;
+    logic [3:0]           row_c3;
+    logic [3:0]           row_c4;
+    logic [3:0]           row_c5;
+    logic [3:0]           row_c6;
+    logic [1:0]           quad_c7;
+    logic [1:0]           quad_c8;
+    logic [1:0]           quad_c9;
+    logic [1:0]           quad_c10;
+
+    always_ff @(posedge gated_clk) begin
+        src_rd_row <= out_row;
+        src_rd_buffer <= seg_tag[7];
+        set_c1 <= seg_set;
+        set_c2 <= set_c1;
+        set_c3 <= set_c2;
+        set_c4 <= set_c3;
+        part_c1 <= seg_part;
+        part_c2 <= part_c1;
+        part_c3 <= part_c2;
+        part_c4 <= part_c3;
+        part_c5 <= part_c4;
+        part_c6 <= part_c5;
+        row_c2 <= src_rd_row;
+        row_c3 <= row_c2;
+        row_c4 <= row_c3;
+        row_c5 <= row_c4;
+        row_c6 <= row_c5;
+        quad_c7 <= {row_c6[3], part_c6[PART_BITS-1]};
+        quad_c8 <= quad_c7;
+        quad_c9 <= quad_c8;
+        quad_c10 <= quad_c9;
+    end
+
+    // A quadrant is complete after its last slice of the band's eighth row.
+    logic [PART_BITS-1:0] quad_last_part;
+
+    assign quad_last_part = PART_BITS'(QUAD_PARTS - 1);
+    assign band_end_c6 = (row_c6[2:0] == 3'd7) && ((part_c6 & quad_last_part) == quad_last_part);
+    assign last_quad_c9 = (quad_c9 == 2'd3);
+
+    // Candidates are at least 32 cycles apart, so one tag register is
+    // enough for the 10 cycles from the last segment to the SATD.
+    always_ff @(posedge gated_clk) begin
+        if (seg_valid && seg_last) begin
+            satd_tag <= seg_tag;
+        end
+    end
+
+    // residual and first transform level
+    logic [FILTER_COLUMNS*10-1:0] pred_c4;
+    logic [FILTER_COLUMNS*10-1:0] source_c4;
+    logic signed [10:0]           residual [FILTER_COLUMNS];
+    logic signed [11:0]           first_level [FILTER_COLUMNS];
+    logic signed [11:0]           first_level_c5 [FILTER_COLUMNS];
+
+    assign pred_c4 = set_c4 ? half_pred : luma_pred;
+    assign source_c4 = src_rd_data[part_c4*FILTER_COLUMNS*10 +: FILTER_COLUMNS*10];
+
+    for (genvar column = 0; column < FILTER_COLUMNS; column++) begin : g_residual
+        assign residual[column] = {1'b0, source_c4[column*10 +: 10]} - {1'b0, pred_c4[column*10 +: 10]};
+    end
+
+    for (genvar column = 0; column < FILTER_COLUMNS; column += 2) begin : g_first_level
+        assign first_level[column] = 12'(residual[column]) + 12'(residual[column+1]);
+        assign first_level[column+1] = 12'(residual[column]) - 12'(residual[column+1]);
+    end
+
+    always_ff @(posedge gated_clk) begin
+        for (int column = 0; column < FILTER_COLUMNS; column++) begin
+            first_level_c5[column] <= first_level[column];
+        end
+    end
+
+    // remaining transform levels, natural (Sylvester) order
+    for (genvar level = 1; level < SPAN; level++) begin : g_level
+        localparam int STEP = 1 << level;
+        localparam int WIDTH = 12 + level;
+
+        logic signed [WIDTH-1:0] value [FILTER_COLUMNS];
+
+        for (genvar column = 0; column < FILTER_COLUMNS; column++) begin : g_column
+            logic signed [WIDTH-2:0] low;
+            logic signed [WIDTH-2:0] high;
+
+            if (level == 1) begin : g_from_first
+                assign low = first_level_c5[column & ~STEP];
+                assign high = first_level_c5[column | STEP];
+            end else begin : g_from_level
+                assign low = g_level[level-1].value[column & ~STEP];
+                assign high = g_level[level-1].value[column | STEP];
+            end
+
+            if ((column & STEP) == 0) begin : g_sum
+                assign value[column] = WIDTH'(low) + WIDTH'(high);
+            end else begin : g_difference
+                assign value[column] = WIDTH'(low) - WIDTH'(high);
+            end
+        end
+    end
+
+    logic signed [ROW_WIDTH-1:0] row_transform_c6 [FILTER_COLUMNS];
+
+    always_ff @(posedge gated_clk) begin
+        for (int column = 0; column < FILTER_COLUMNS; column++) begin
+            row_transform_c6[column] <= g_level[SPAN-1].value[column];
+        end
+    end
+
+    // column accumulation
+    // bank 0 takes the newest slice, bank PARTS-1 returns to the adders
+    logic signed [16:0] bank [PARTS][64];
+    logic               first_row_c6;
+    logic [2:0]         slice_offset_c6;
+
+    assign first_row_c6 = (row_c6[2:0] == 3'd0);
+    assign slice_offset_c6 = 3'((part_c6 * FILTER_COLUMNS) % 8);
+
+    for (genvar m = 0; m < 8; m++) begin : g_acc_row
+        for (genvar k = 0; k < 8; k++) begin : g_acc_column
+            // H8[m][i] * H8[slice offset][k], both +1 or -1
+            logic               negate;
+            logic signed [16:0] base;
+            logic signed [16:0] term;
+
+            assign negate = ^(row_c6[2:0] & 3'(m)) ^ ^(slice_offset_c6 & 3'(k));
+            assign base = first_row_c6 ? '0 : bank[PARTS-1][m*8+k];
+            assign term = 17'(row_transform_c6[k % FILTER_COLUMNS]) ^ {17{negate}};
+
+            always_ff @(posedge gated_clk) begin
+                bank[0][m*8+k] <= base + term + 17'(negate);
+            end
+        end
+    end
+
+    for (genvar b = 1; b < PARTS; b++) begin : g_rotate
+        always_ff @(posedge gated_clk) begin
+            for (int index = 0; index < 64; index++) begin
+                bank[b][index] <= bank[b-1][index];
+            end
+        end
+    end
+
+    // finished quadrant
+    logic signed [16:0] coefficient [64];
+
+    always_comb begin
+        for (int index = 0; index < 64; index++) begin
+            coefficient[index] = '0;
+            for (int b = 0; b < QUAD_PARTS; b++) begin
+                coefficient[index] = coefficient[index] + bank[b][index];
+            end
+        end
+    end
+
+    // Absolute values are taken as ones' complement with the sign added
+    // back as a carry. No partial sum can exceed 523776, the bound of
+    // sum |C| for 10-bit residuals, so 19 bits hold every level.
+    logic [17:0] group_sum_c8 [16];
+    logic [18:0] group_sum_c9 [4];
+    logic [16:0] quad_satd_c10;
+
+    always_ff @(posedge gated_clk) begin
+        for (int group = 0; group < 16; group++) begin
+            group_sum_c8[group] <= 18'(magnitude(coefficient[4*group]))
+                                 + 18'(magnitude(coefficient[4*group+1]))
+                                 + 18'(magnitude(coefficient[4*group+2]))
+                                 + 18'(magnitude(coefficient[4*group+3]))
+                                 + 18'(coefficient[4*group][16])
+                                 + 18'(coefficient[4*group+1][16])
+                                 + 18'(coefficient[4*group+2][16])
+                                 + 18'(coefficient[4*group+3][16]);
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        for (int group = 0; group < 4; group++) begin
+            group_sum_c9[group] <= 19'(group_sum_c8[4*group])
+                                 + 19'(group_sum_c8[4*group+1])
+                                 + 19'(group_sum_c8[4*group+2])
+                                 + 19'(group_sum_c8[4*group+3]);
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        quad_satd_c10 <= 17'((group_sum_c9[0] + group_sum_c9[1] + group_sum_c9[2] + group_sum_c9[3] + 19'd2) >> 2);
+    end
+
+    // quadrant results
+    always_ff @(posedge gated_clk) begin
+        if (done_c10 && quad_c10 == 2'd0) begin
+            satd_quad0 <= quad_satd_c10;
+        end
+        if (done_c10 && quad_c10 == 2'd1) begin
+            satd_quad1 <= quad_satd_c10;
+        end
+        if (done_c10 && quad_c10 == 2'd2) begin
+            satd_quad2 <= quad_satd_c10;
+        end
+    end
+
+    assign satd_quad3 = quad_satd_c10;
+
+    function automatic logic [15:0] magnitude(input logic signed [16:0] value);
+        return 16'(value ^ {17{value[16]}});
+    endfunction
+
+endmodule
