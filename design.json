@@ -37,7 +37,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=corners",
+                 "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=enable", "+test=table"]
   },
   "spec": "doc/interface.rst",
   "model": "model/amaryllis_model.py",

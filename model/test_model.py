@@ -1,0 +1,158 @@
+# Hand-checked values for the reference model
+
+import numpy as np
+import pytest
+
+import amaryllis_model as model
+
+
+def flat(value, size):
+    return np.full((size, size), value, dtype=np.int64)
+
+
+def run(command, window_value=500, source_value=500):
+    return model.evaluate_block(command, flat(window_value, 48), flat(source_value, 16))
+
+
+def offsets(result):
+    fields = model.decode_result(result.result_word())
+    return [(p["dx"], p["dy"]) for p in fields["precisions"]], [p["cost"] for p in fields["precisions"]]
+
+
+# Predictor rounding
+
+@pytest.mark.parametrize("shift, tie", [(6, 32), (4, 8), (3, 4), (2, 2)])
+def test_rounding_tie_goes_towards_zero(shift, tie):
+    assert model.round_mv(tie, shift) == 0
+    assert model.round_mv(-tie, shift) == 0
+    assert model.round_mv(3 * tie, shift) == 1
+    assert model.round_mv(-3 * tie, shift) == -1
+
+
+@pytest.mark.parametrize("shift, tie", [(6, 32), (4, 8), (3, 4), (2, 2)])
+def test_rounding_just_past_tie(shift, tie):
+    assert model.round_mv(tie + 1, shift) == 1
+    assert model.round_mv(-tie - 1, shift) == -1
+
+
+def test_exp_golomb_lengths():
+    expected = {0: 1, 1: 3, -1: 3, 2: 5, -2: 5, 3: 5, -3: 5, 4: 7, -4: 7, 7: 7, 8: 9}
+    for difference, length in expected.items():
+        assert model.exp_golomb_length(difference) == length
+
+
+# Filters
+
+def test_filter_rows_sum_to_64():
+    for coefficients in list(model.LUMA_8TAP.values()) + list(model.HALF_6TAP.values()):
+        assert sum(coefficients) == 64
+
+
+@pytest.mark.parametrize("precision, positions", [(2, (10, 12, 14, 70, 118)),
+                                                  (3, (12, 13, 14, 15, 40, 115))])
+def test_flat_window_predicts_itself(precision, positions):
+    window = flat(700, 48)
+    for x in positions:
+        for y in positions:
+            prediction = model.predict(window, x, y, model.filter_for(precision))
+            assert (prediction == 700).all()
+
+
+def literal_prediction(window, x, y, filters, i, j):
+    xi, fx, yi, fy = x >> 2, x & 3, y >> 2, y & 3
+
+    def horizontal(row):
+        if fx == 0:
+            return int(window[row][xi + j]) << 4
+        return sum(c * int(window[row][xi + j + t - 3]) for t, c in enumerate(filters[fx]) if c) >> 2
+
+    if fy == 0:
+        value = horizontal(yi + i)
+    else:
+        value = sum(c * horizontal(yi + i + t - 3) for t, c in enumerate(filters[fy]) if c) >> 6
+    return min(1023, max(0, (value + 8) >> 4))
+
+
+def test_prediction_follows_the_formula_sample_by_sample():
+    window = np.random.default_rng(7).integers(0, 1024, size=(48, 48))
+    for precision, positions in ((2, (10, 12, 14, 118)), (3, (12, 13, 14, 15, 99, 115))):
+        filters = model.filter_for(precision)
+        for x in positions:
+            for y in positions:
+                prediction = model.predict(window, x, y, filters)
+                for i, j in ((0, 0), (5, 11), (15, 15), (15, 0)):
+                    assert prediction[i, j] == literal_prediction(window, x, y, filters, i, j)
+
+
+def test_flat_window_gives_zero_satd():
+    result = run(model.Command(0, 0, 0, 0, 0, 0, lam=0, position=5))
+    assert all(candidate.satd == [0, 0, 0, 0] for candidate in result.candidates)
+
+
+def test_constant_residual_satd():
+    # A constant residual of 3 has only the DC term, 64 * 3, per quadrant
+    result = run(model.Command(0, 0, 0, 0, 0, 0, lam=0, position=0), source_value=503)
+    assert result.candidates[0].satd == [48, 48, 48, 48]
+
+
+# Window placement
+
+def test_window_placement():
+    assert model.start_in_window(0) == 64
+    assert model.start_in_window(-32) == 32
+    assert model.start_in_window(31) == 95
+    assert model.four_sample_centre(-32) == 32
+    assert model.four_sample_centre(31) == 96
+    # a start of -8 quarter samples is a rounding tie and goes towards zero
+    assert model.four_sample_centre(-8) == 64
+    assert model.four_sample_centre(8) == 64
+
+
+# Search
+
+def test_equal_costs_keep_the_first_candidate():
+    # Flat data and lambda 0 make every cost 0, so each precision keeps (-1, -1)
+    result = run(model.Command(0, 0, 0, 0, 0, 0, lam=0, position=9))
+    vectors, costs = offsets(result)
+    assert vectors == [(-16, -16), (-20, -20), (-22, -22), (-23, -23)]
+    assert costs == [0, 0, 0, 0]
+    assert [best.sequence for best in result.block_best] == [0, 9, 18, 27]
+
+
+def test_clamp_at_low_extreme():
+    # Start 8.0 samples into the window, predictor pulling up and left
+    command = model.Command(-32, -32, -220, -220, -220, -220, lam=10, position=0)
+    result = run(command)
+    vectors, costs = offsets(result)
+    assert vectors == [(-16, -16), (-20, -20), (-22, -22), (-20, -20)]
+    assert costs == [20, 60, 20, 100]
+    quarter = result.candidates[27:]
+    assert all((candidate.x, candidate.y) == (12, 12) for candidate in quarter)
+    assert result.clamps() == (True, False, True, False)
+
+
+def test_clamp_at_high_extreme():
+    # Start 23.75 samples into the window, predictor pulling down and right
+    command = model.Command(31, 31, 220, 220, 220, 220, lam=10, position=0)
+    result = run(command)
+    vectors, costs = offsets(result)
+    assert vectors == [(17, 17), (21, 21), (23, 23), (20, 20)]
+    assert costs == [20, 60, 20, 140]
+    quarter = result.candidates[27:]
+    assert all((candidate.x, candidate.y) == (115, 115) for candidate in quarter)
+    assert result.clamps() == (False, True, False, True)
+
+
+# Formats
+
+def test_command_round_trip():
+    command = model.Command(-2048, 2047, -8192, 8191, 5, -7, lam=1023, position=63)
+    assert model.Command.decode(command.encode()) == command
+
+
+def test_table_addresses():
+    command = model.Command(0, 0, 0, 0, 0, 0, lam=0, position=(3 << 3) | 5)
+    addresses = [address for address, _ in run(command).table_entries()]
+    # block row 3, column 5: units 16 * 6 + 10, + 1, 16 * 7 + 10, + 1
+    assert addresses[:4] == [106, 107, 122, 123]
+    assert addresses[12:] == [0x300 | unit for unit in (106, 107, 122, 123)]
