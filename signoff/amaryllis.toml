@@ -32,3 +32,54 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis, and the RTL ties scan_out low"
+
+# Every crossing and reset bound is one core period at speed
+[timing]
+max_delay_ns = 0.84175
+
+# Crossings and asynchronous inputs
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken only by its own domain's reset_sync, whose port output clears the handshake flops"
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets released while the chains shift, as the shift mode's case analysis states"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["control_enable_reg"]
+reason = "engine enable level from the ring control register, taken into core_clk by u_ring_cdc.u_enable_sync and sampled only at a block start"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.core_request_reg", "u_ring_cdc.ring_acknowledge_reg"]
+reason = "snapshot request and acknowledge toggles, each through a sync_cell in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.snapshot_*"]
+reason = "status snapshot, which the core holds still from its request toggle until the acknowledge returns, and which the ring copies only when its synchronized request differs from its acknowledge"
+
+# Structure that the final netlist keeps on purpose
+
+[[allow]]
+what = "unread_input"
+names = ["win_tlast", "src_tlast"]
+reason = "the engine counts beats and never looks at tlast, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "no logic needs a test mode, because the tester holds both resets released and scan_en alone opens the clock gates"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[126]", "res_data[127]"]
+reason = "the result record's two top bits are always 0"
+
