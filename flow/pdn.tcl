@@ -1,0 +1,52 @@
+# Power grid: M1/M2 rails, straps on M5 to M9, M5 straps over every macro
+
+source flow/config.tcl
+
+set checkpoint $build_dir/2_scan.odb
+if {![file exists $checkpoint]} {
+    error "missing checkpoint $checkpoint"
+}
+read_db $checkpoint
+connect_supplies
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid, pinned out on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+# M7 runs the same way as M5 and is the signals' last vertical layer, so its
+# straps are narrow and four M5 pitches apart
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0 -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default V6 and V8 arrays break the deck's cut spacing, so the
+# pitches are widened to 0.078 and 0.114 um
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grids: M5 straps across the M4 supply pins, tied into the core's M6
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY MX R180} \
+    -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+connect_supplies
+
+# Every supply pin must reach a strap
+set report [open $report_dir/pdn.txt w]
+foreach net {VDD VSS} {
+    puts $report "$net: [check_power_grid -net $net]"
+}
+close $report
+
+write_db $build_dir/3_pdn.odb

@@ -1,0 +1,137 @@
+# Synthesis: per-unit count with the hierarchy kept, then a flat map onto ASAP7 LVT at SS
+
+yosys -import
+
+set build_dir build/amaryllis
+if {[info exists ::env(SYNTH_BUILD_DIR)]} {
+    set build_dir $::env(SYNTH_BUILD_DIR)
+}
+set filter_columns 8
+if {[info exists ::env(FILTER_COLUMNS)]} {
+    set filter_columns $::env(FILTER_COLUMNS)
+}
+set threads 4
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+file mkdir $build_dir/lib
+
+# Design from design.json
+set design [exec python3 -c {
+import json
+design = json.load(open("design.json"))
+print(design["top"])
+print(" ".join(design["files"]))
+print(" ".join(design["macros"]))
+}]
+lassign [split $design \n] top design_files macro_names
+if {$top eq "" || ![llength $design_files]} {
+    error "design.json names no top or no files"
+}
+
+# Libraries: run-time copies of the LVT cells at SS, unpacked for ABC
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set logic_libs {}
+foreach name {AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122} {
+    set copy $build_dir/lib/$name.lib
+    exec gzip -dc $library_dir/asap7sc7p5t_$name.lib.gz > $copy
+    lappend logic_libs $copy
+}
+set flop_lib $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set macro_libs {}
+foreach macro $macro_names {
+    lappend macro_libs $library_dir/$macro.lib
+}
+foreach lib [concat $logic_libs [list $flop_lib] $macro_libs] {
+    read_liberty -lib $lib
+}
+
+set liberty_args {}
+foreach lib [concat $logic_libs [list $flop_lib] $macro_libs] {
+    lappend liberty_args -liberty $lib
+}
+set logic_args {}
+foreach lib $logic_libs {
+    lappend logic_args -liberty $lib
+}
+
+# DFFHQx4 has no scan twin, so every plain flop must land on DFFHQN
+set flop_dont_use {}
+foreach pattern {DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDF*_ASAP7* ICG*_ASAP7* *x1p*_ASAP7* *xp*_ASAP7*} {
+    lappend flop_dont_use -dont_use $pattern
+}
+set logic_dont_use {}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7*} {
+    lappend logic_dont_use -dont_use $pattern
+}
+
+# ABC sees every output driven by a BUFx2 and loaded with about four inputs
+set abc_constraints $build_dir/abc.constr
+set constraints_file [open $abc_constraints w]
+puts $constraints_file "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraints_file "set_load 3.9"
+close $constraints_file
+set period_ps 841.75
+
+# Elaboration with the hierarchy kept
+read_slang --threads $threads --keep-hierarchy --top $top -G FILTER_COLUMNS=$filter_columns {*}$design_files
+hierarchy -check -top $top
+chformal -remove
+synth -top $top -noabc
+select -assert-none {t:$_DLATCH*} {t:$_SR_*}
+design -save generic
+
+# Per-unit count on a hierarchical map
+dfflibmap -liberty $flop_lib {*}$flop_dont_use
+abc -D $period_ps {*}$logic_args {*}$logic_dont_use -constr $abc_constraints
+opt_clean -purge
+
+# The elaborator gives every instance a module of its own, named module$path
+set units {}
+foreach module [split [string trim [tee -q -s result.string select -list-mod =* =A:blackbox %d]] \n] {
+    set unit [lindex [split $module \$] 0]
+    set cells [lindex [tee -q -s result.string select -count =$module/t:*_ASAP7_*] 0]
+    set flops [lindex [tee -q -s result.string select -count =$module/t:DFF*_ASAP7_*] 0]
+    dict incr units $unit.instances
+    dict incr units $unit.cells $cells
+    dict incr units $unit.flops $flops
+}
+set report [open $build_dir/synth_units.txt w]
+puts $report [format "%-16s %9s %9s %9s" unit instances cells flops]
+set total_cells 0
+set total_flops 0
+foreach key [lsort [dict keys $units *.instances]] {
+    set unit [file rootname $key]
+    puts $report [format "%-16s %9d %9d %9d" $unit [dict get $units $unit.instances] \
+        [dict get $units $unit.cells] [dict get $units $unit.flops]]
+    incr total_cells [dict get $units $unit.cells]
+    incr total_flops [dict get $units $unit.flops]
+}
+puts $report [format "%-16s %9s %9d %9d\n" total "" $total_cells $total_flops]
+close $report
+tee -q -a $build_dir/synth_units.txt stat -top $top {*}$liberty_args
+
+# Flat map, keeping register names for equivalence
+design -load generic
+flatten -noscopeinfo
+opt -fast -full
+opt_clean -purge
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+dfflibmap -liberty $flop_lib {*}$flop_dont_use
+abc -D $period_ps {*}$logic_args {*}$logic_dont_use -constr $abc_constraints
+opt_clean -purge
+
+# Ties and buffers for constants and feedthroughs
+setundef -zero
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+# Everything mapped, no barred flop
+check -assert
+select -assert-none {t:$*}
+select -assert-none t:DFFHQx4_ASAP7*
+
+tee -q -o $build_dir/synth_stat.txt stat -top $top {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
