@@ -17,76 +17,105 @@ the budgets that size them.
 Units
 -----
 
-One module per file under ``rtl/``. Cell estimates are at
-``FILTER_COLUMNS`` = 8.
+One module per file under ``rtl/``. The first estimate of each unit is
+kept beside the count of the first synthesis at ``FILTER_COLUMNS`` = 8
+(LVT at SS, hierarchy kept). The count is twice the estimate, almost all of
+it in the filters and the SATD, so the synthesized figures are now the
+planned size. With 6,000 to 9,000 hold buffers, the tree, repair buffers and
+2% of spares, the block will have about 95,000 instances.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - job
+     - first estimate
      - cells
      - flops
    * - ``command_queue``
      - two-entry command queue
      - 500
-     - 200
+     - 955
+     - 197
    * - ``window_write``
      - packs beats into 6-sample words, ping/pong select
      - 2,500
-     - 600
+     - 3,401
+     - 637
    * - ``window_read``
      - bank addressing, bank rotation, sample alignment, one output register per filter set
      - 4,000
-     - 600
+     - 6,746
+     - 706
    * - ``source_buffer``
      - source banks, row read
      - 800
-     - 250
+     - 1,466
+     - 342
    * - ``search_control``
      - precision order, nine candidates around the best, clamping, turnaround
      - 1,500
-     - 200
+     - 967
+     - 158
    * - ``interp_luma8``
      - 8-tap set, quarter phases, horizontal and vertical
      - 9,000
-     - 400
+     - 22,268
+     - 791
    * - ``interp_half6``
      - 6-tap smoothing set, half phase, horizontal and vertical
      - 6,000
-     - 300
+     - 13,988
+     - 709
    * - ``filter_history``
      - seven rows of 16 horizontally filtered columns, shared by both sets
      - 2,500
-     - 1,800
+     - 3,870
+     - 1,792
    * - ``residual_satd``
      - residual, 8x8 Hadamard per quadrant, absolute sum
      - 7,000
-     - 2,300
+     - 18,476
+     - 2,878
    * - ``rate_estimate``
      - predictor rounding per precision, vector-difference length, lambda product
      - 1,200
-     - 250
+     - 2,543
+     - 277
    * - ``cost_compare``
      - cost, five trackers (block and four quadrants), one-cycle compare
      - 2,000
-     - 450
+     - 2,185
+     - 350
    * - ``cost_table``
      - four table banks, engine write queue, request/acknowledge port
      - 1,000
-     - 350
+     - 1,700
+     - 316
    * - ``result_out``
      - two result records and the output register
      - 400
-     - 260
+     - 1,267
+     - 288
    * - ``ring_node``, ``ring_cdc``
      - flits, registers, enable and status crossings
      - 1,500
-     - 400
+     - 449
+     - 112
    * - wrappers
      - ``clock_gate``, ``sync_cell``, ``reset_sync``, ``window_bank``, ``source_bank``, ``cost_bank``
      - 100
-     - 10
+     - 44
+     - 14
+   * - total
+     -
+     - 40,000
+     - 80,325
+     - 9,567
+
+At 4 columns the total is 71,385 cells. It is nearer the customer's
+estimate of 50,000, but a block then takes about 2,760 cycles against the
+1,700 that the specification requires, so the design keeps 8 columns.
 
 Pipeline
 --------
@@ -207,3 +236,137 @@ toggle request and acknowledge, each through a ``sync_cell``.
 Scan is full and multiplexed. Flops are synthesized as plain flops and
 swapped for SDFH cells after the floorplan. There are 16 chains: 0 to 14 on
 ``core_clk``, balanced within 5%, and 15 on ``ring_clk``.
+
+Floorplan
+---------
+
+The core is sized from the scan netlist. The first synthesis gives
+10,843 um2 of standard cells once the flops are scan flops, and spares add
+2% of that (217 um2). The 20 macros cover 6,027 um2 (twelve window banks of
+8.36 x 28.0 um, four source banks of 6.08 x 16.8 um and four table banks of
+16.72 x 42.0 um). At 52% utilization this needs 32,860 um2, which at 1.5:1
+is a core of 222.0 x 148.0 um, long side east-west. The die adds a margin
+of 2.16 um on each side, so it is 226.4 x 152.3 um. The hold buffers, the
+tree and the repair buffers are not in the 52% and come out of the free
+area.
+
+Data flows from west to east, and the regions follow it. The plan's band
+edges were drawn for a core 197 um wide, so the floorplan script scales
+them by 1.127.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - region
+   * - 0 to 24.8
+     - input band with the command queue, window packer and source pipeline; ring node and reset synchronizers in the south-west corner
+   * - 24.8 to 84.5
+     - window bank array, ``search_control`` south of it
+   * - 84.5 to 135.3
+     - read alignment on the array's east side, the 8-tap set (north), the 6-tap set (south) and the shared history between them
+   * - 135.3 to 174.7
+     - residual and SATD, with the four source banks in a column on its east side facing west
+   * - 174.7 to 222.0
+     - the four table banks, ``rate_estimate`` and ``cost_compare`` north of them, ``result_out`` south
+
+The window array is six ping/pong pairs in three rows of two, flush with
+the north edge. In each pair the ping bank is mirrored (MY) and the pong
+bank is not (R0), so both face their pins into a shared channel of 13.1 um,
+which holds the write and address registers and the hold buffers of both.
+The rows are 4.32 um apart. The table banks stand in two columns of two,
+the west ones mirrored, with a central channel of 13.9 um for the table
+logic. Macros block M1 to M4, so their channels carry the pin escape, and
+M5 to M7 run over them. Soft blockages keep the placer out of the narrow
+gaps between macro rows, where the logic would have no routing.
+
+Pins follow the interfaces: command, window and source on the west edge,
+result and cost table on the east edge north and south of the table banks,
+the ring on the south edge beside the clock corner, clocks and resets at
+the south-west corner, and scan on the north edge. No region may hold more
+than 65% of its free area in cells before the clock tree. The floorplan
+check in CI holds the placed design to these rules.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south-west corner, far from the filters and banks
+in the middle and east. A trunk on M6 and M7 carries it to the sinks'
+centroid, a four-way H-tree takes it to the quadrants, and the tool builds
+only the leaves. The trunk and H-tree have double width and spacing. The
+insertion budget at SS is 90 ps for the trunk, 70 ps for the H-tree and
+150 ps for the leaves with their clock gates, 310 ps against the cap of
+350 ps. Skew over all sinks is at most 80 ps, of which at most 60 ps among
+the flops and at most 20 ps of lead for the macros. The macros' clock pins
+hang on the register tree, never on a tree of their own.
+
+Each unit has one ``clock_gate`` (14 in all), placed at its H-tree tap.
+After the tree, the early leaves get delay buffers so that gated and free
+branches arrive together. Skew and insertion are measured right after the
+tree and again after routing. ``ring_clk`` drives a small tree in the
+south-west corner, next to the ring node.
+
+Power grid
+----------
+
+The grid has followpin rails on M1 and M2, then straps that alternate in
+direction from M5 up: M5 vertical (0.12 um every 5.4 um), M6 horizontal
+(0.288 um every 10.8 um), M7 vertical (0.544 um every 21.6 um), M8
+horizontal and M9 vertical (1.6 um every 10.8 um). M7 is the last vertical
+signal layer, so its straps are narrow and four M5 pitches apart. Every
+macro gets M5 straps every 2.16 um across its M4 supply pins. The vias
+between M6 and M7 and between M8 and M9 use cut pitches of 0.078 and
+0.114 um, since the default arrays break the cut spacing rules.
+
+With 3 mW for each of the 20 macros and about 40 mW of logic, about 100 mW
+flows, which is about 3 W/mm2 over this core and about 13 W/mm2 over a
+window bank. The SoC's bumps are not known, so we assume VDD and VSS bumps
+alternating on a 40 um grid, each a 16 um pad on M9 (integration notes).
+The grid is sized for at most 2.5% of drop on each rail, which leaves half
+a percent against the specification's 3%.
+
+Timing
+------
+
+At SS an SDFH flop has about 70 ps of clock-to-output and 30 ps of setup.
+After 25 ps of setup uncertainty and the 5% derates, about 690 ps of the
+841.75 ps period are left for logic and wire. The macros carry only a
+typical view, so they are derated 10%.
+
+The window read is the tightest planned path: 240 ps for the access with
+its derate, 120 ps for the 6:1 bank rotation and the 6:1 sample alignment,
+80 ps of wire and 40 ps of setup and uncertainty, 480 ps in all, ending in
+the segment register. The turnaround moves the best vector up to 150 um
+from the compare to the bank addresses in a cycle of its own, and the sixth
+turnaround cycle stays in reserve.
+
+Hold is met at FF with 10 ps of uncertainty, and inputs have a minimum
+external delay of 0. Each macro input needs about 65 ps of hold there, less
+the macros' clock lead, so the hold buffers cluster in the pin channels. HB
+delay cells are allowed there to save area. LVT cells come first, RVT
+serves the spares and paths with slack, and SLVT may take at most 25% of
+the cells.
+
+Revision B provisions
+---------------------
+
+Revision A is built so that both changes of Revision B are reconnections
+plus a few spare gates.
+
+* Every tracker compares ``{cost, tie}`` with a 6-bit tie bus. In A the bus
+  carries the candidate's sequence number (0 to 35), so the earlier
+  candidate wins a tie. B drives it with the vector-difference length,
+  forced to 0 when the back context's lambda is 0. That takes six AND gates
+  and a three-gate OR tree.
+* The clamp comparisons in ``search_control`` exist as mux selects. B ORs
+  them with the candidate strobe into a spare core flop that only the core
+  reset clears, synchronizes it with two spare ring flops and puts it on
+  status bit 1 through an AND gate. In A that bit reads 0.
+* Spares are at least 2% of the cell area, in clusters with one in every
+  25 um square. A cluster holds core-clock SDFH flops and NAND, NOR,
+  inverter, AND, OR, AOI, OAI, XOR and buffer cells. Ring-clock spare flops
+  sit near the ring node. Spare inputs are tied, and the spare flops join
+  existing leaves of their clock and the scan chains.
+* B is a script on A's routed database. It changes no cell and no
+  placement, routes only on M2 to M7, and leaves M1 and every layer below
+  V1 unchanged.

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later from the plan alone. Each
+finding below gives the case that failed, its severity, what changed and the
+test or run that covers it. Findings that the project made itself while
+building the design follow at the end. Bench runs are named by their
+plusargs (``test=corners``) and run in ``make ci``. Where a run is still to
+come, the row says so.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - With the window tied to the block, a start of +12 samples clamped the four-sample candidates at x = 24, so the start itself was never evaluated and clamps fired in ordinary traffic.
+     - high
+     - The window is the 3x3 tiles around the tile that the start vector points at, rounded to a multiple of 16. The start then lies 8 to 23 samples in, and only quarter candidates clamp, at the extremes.
+     - ``test=corners``: starts at both extremes in x and y, with the picture's match two samples past the quarter clamp, so that a range off by one changes the result. ``test=workload``: ten blocks, each checked to clamp nowhere in the model.
+   * - O2
+     - Predictors in quarter samples were rounded twice. A predictor of 9/16 gives 1 sample by the standard's rule and 0 after a quarter rounding, so the rate was off by 2 lambda.
+     - medium
+     - Predictors are 14-bit components in 1/16 samples and are rounded once, from 1/16, for each precision.
+     - ``test=corners``: rounding ties of both signs at every precision. The model's own tests check the rounding against the rule of H.266 section 8.5.2.14.
+   * - O3
+     - The sizing rule could land on 5, 6 or 7 columns, where a row takes 3 cycles and a block about 2,100.
+     - medium
+     - Only 4 and 8 are useful values, and only 8 meets 1,700 cycles.
+     - The first synthesis in ``runs/first_synthesis.rst``, counted at 8 and at 4.
+   * - O4
+     - Blocks overlap, so a Revision B gate on lambda 0 would have seen the next block's lambda during block n's last compares.
+     - medium
+     - A back block context (lambda, predictors, position) serves rate, compare, table writes and result.
+     - ``test=corners``: consecutive blocks of lambda 5 and 0, the first with a last candidate that ties with the best.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - With ``res_ready`` low, blocks 1 and 2 still started and block 2 overwrote block 1's record.
+     - high
+     - A block starts only when a result slot is free for it, counting the blocks in flight.
+     - ``test=backpressure``: ``res_ready`` low for 10,000 cycles in mid-traffic, with two results during the stall and the third at least 500 cycles after the release. ``test=random``: random stalls on every port.
+   * - L2
+     - A unit behind a closed clock gate kept ``res_valid`` through reset, and ``cmd_ready`` was still 1 on the edge where reset asserted.
+     - high
+     - The synchronized reset is ORed into every clock gate's enable, and the ready, valid and acknowledge output flops are cleared asynchronously.
+     - ``test=backpressure``: a core reset while the result is stalled and every input waits, and one on a cycle where an input transfer is due. The bench checks that no transfer completes on or after the asserting edge. ``test=ring_reset`` does the same for the ring.
+   * - L3
+     - After an even number of writes, a core reset alone left the core enabled while the ring register read disabled.
+     - medium
+     - Only the enable level crosses, through a ``sync_cell``, and the core samples it at block starts. Status is a snapshot refreshed continuously.
+     - ``test=enable``: one, two and three writes, each followed by a core reset alone or a ring reset alone, with a status read in the first ring cycle after each reset.
+   * - L4
+     - The result's pick of the precision with the lowest cost was a compare outside the trackers, which Revision B's tie rule would have missed.
+     - medium
+     - The engine makes no choice between precisions. The result carries every precision's best vector and cost.
+     - ``test=corners``: equal costs in two or more precisions (flat data, and texture with a tuned lambda), result checked field by field.
+   * - L5
+     - With ``scan_en`` held at 1 in the flow's shift view, registers behind clock gates were untimed there, so chain links went without hold repair.
+     - medium
+     - The flow's own view (``constraints/flow.sdc``) leaves ``scan_en`` free. Sign-off holds it by case analysis in each mode.
+     - Sign-off timing of ``shift`` at FF on the routed design, and the scan shift simulation. Both come with the first routed database and have not run yet.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - 100 mW is 4 W/mm2, which scales to about 6.8% of drop with one feed point per bump, and M6 and M8 both run horizontally.
+     - high
+     - Alternating straps on M5 to M9 with M7 narrow and sparse, feed points under an assumed 40 um bump array (integration notes), a design budget of 2.5% per rail.
+     - Sign-off's ir check and the drop map, with the routed database. Not run yet.
+   * - B2
+     - The macros' planned 40 ps lead left 40 ps of skew for the flops, and a hand trunk with unbalanced gated branches measured 84 ps.
+     - high
+     - Macro lead at most 20 ps, flops at most 60 ps, about a dozen unit clock gates at their H-tree taps, branches balanced after the tree.
+     - The project's skew and insertion script after the tree and after routing. Not run yet.
+   * - B3
+     - Hold buffers were counted several times too low.
+     - medium
+     - 6,000 to 9,000 hold buffers are budgeted, and HB delay cells are allowed at the macro pins.
+     - The hold-buffer count in the run table after the tree. Not run yet.
+   * - B4
+     - The SATD band was packed to 71% while the outer bands were nearly empty.
+     - medium
+     - Bands rebalanced, and no region may exceed 65% before the tree.
+     - The region densities of the placed design in ``runs/``.
+   * - B5
+     - The compare sits up to 150 um from the bank array, and SDFH's 70 ps clock-to-output and 30 ps setup leave about 690 ps for logic.
+     - low
+     - The hop to the bank addresses has a cycle of its own, with the sixth turnaround cycle in reserve.
+     - An assertion in ``rtl/amaryllis.sv`` that the next precision's first read issues at most 6 cycles after the last SATD, checked in every bench run, and an assertion in ``rtl/cost_compare.sv`` that compare and update take one cycle. The placed timing of the hop in ``runs/``.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``core_rst_n`` falls just before an edge while the engine writes the table. An asynchronous assertion reaches thousands of synchronous flops at different times, so the bank's write enable can load 1 while its address flops already load 0, and one entry is written into another.
+     - high
+     - ``reset_sync`` resynchronizes assertion as well as release. Only the few port flops clear at once, and the logic resets two cycles later, synchronously. A write issued in between completes whole, at its own entry.
+     - ``test=table``: a core reset while the engine writes the integer entries, with every entry of the position read back afterwards. The reset's crossing scheme in sign-off.
+   * - R2
+     - A core reset after 70 of 144 window beats, with the sender holding beat 71, made the engine take beat 71 as beat 1, so every later window was shifted.
+     - high
+     - A core reset aborts every block. The command, window and source senders must be reset with the engine and resume at a new block's first command and beat (interface, Resets).
+     - ``test=core_reset``: a reset in mid-window with no block running, after which the same block is sent whole, and a reset with a block running and the next one in mid-window.
+   * - R3
+     - The ring input had no ready, so a flit sent in the first cycle after a ring reset was lost and the controller waited for ever.
+     - high
+     - ``ring_in_ready`` and ``ring_out_ready`` added. The input stays closed until the node leaves reset, and an outgoing flit is held until it is taken.
+     - ``test=ring_reset``: resets with the output stalled, and on a cycle where a flit is taken, each with an access in the first ring cycle after release.
+   * - R4
+     - The next CTU's block 0 overwrote the table entries of its position about 310 cycles after its start, while mode decision was still reading the previous CTU.
+     - medium
+     - An entry is valid from its block's result until the next command for the same CTU position. The command sender must wait until that position's entries have been read (interface, Cost table).
+     - ``test=table``: the entries stand from the result until the next command for the position, and two blocks for one position in turn.
+
+Found while building
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The first synthesis counted 80,325 cells and 9,567 flops against the plan's 40,000 and 8,300. The filters and the SATD are each about twice their estimate, so the planned core of 26,000 um2 was too small.
+     - high
+     - The plan's table and floorplan are corrected to the measured count. The core is sized from the netlist at 52% (222 x 148 um). ``FILTER_COLUMNS`` stays 8, because 4 gives 71,385 cells and misses the 1,700-cycle target.
+     - ``runs/first_synthesis.rst``.
