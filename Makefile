@@ -5,7 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-BUILD := build/amaryllis
+BUILD ?= build/amaryllis
+export FLOW_BUILD_DIR := $(BUILD)
+export SYNTH_BUILD_DIR := $(BUILD)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps

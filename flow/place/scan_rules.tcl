@@ -1,7 +1,7 @@
 # Which flops become scan flops, shared by the floorplan's area count and the swap
 
 # Synchronizer instances by their RTL path
-set synchronizer_patterns {*reset_sync* *sync_cell* *_sync *_sync_*}
+set synchronizer_patterns {u_core_reset u_ring_reset *reset_sync* *sync_cell* *_sync *_sync_*}
 
 # SDFH twin of a plain DFFHQN of the same drive and Vt, or "" for other masters
 proc scan_twin {master_name} {
