@@ -62,10 +62,18 @@ module result_out (
     assign offset_y = 6'(best_y - {1'b0, back_start_y});
     assign saturated_cost = (best_cost > 20'd262143) ? 18'h3ffff : best_cost[17:0];
 
+    // Each precision's field is written under its own decoded enable. An
+    // indexed part-select by best_precision would become a shift with a
+    // negative base in the netlist that Yosys writes, which Verilator reads
+    // as zeros.
     always_ff @(posedge gated_clk) begin
         if (best_valid) begin
             record[5:0] <= back_position;
-            record[6 + 30*best_precision +: 30] <= {saturated_cost, offset_y, offset_x};
+        end
+        for (int field = 0; field < 4; field++) begin
+            if (best_valid && (best_precision == 2'(field))) begin
+                record[6 + 30*field +: 30] <= {saturated_cost, offset_y, offset_x};
+            end
         end
     end
 
@@ -109,13 +117,23 @@ module result_out (
     assign core_busy = outstanding != 2'd0;
 
     // ring figures
+    // The handshake is registered before it is counted, because res_ready
+    // arrives late in the cycle and a 16-bit increment behind it misses the
+    // period. The counters then lag the port by one cycle.
+    logic transfer_seen;
+    logic stall_seen;
+
     always_ff @(posedge clk) begin
         if (rst) begin
+            transfer_seen <= 1'b0;
+            stall_seen <= 1'b0;
             core_blocks <= 16'd0;
             core_stalls <= 16'd0;
         end else begin
-            core_blocks <= core_blocks + 16'(transfer);
-            core_stalls <= core_stalls + 16'(stall);
+            transfer_seen <= transfer;
+            stall_seen <= stall;
+            core_blocks <= core_blocks + 16'(transfer_seen);
+            core_stalls <= core_stalls + 16'(stall_seen);
         end
     end
 
