@@ -38,7 +38,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=corners",
-                 "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=enable", "+test=table"]
+                 "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=enable", "+test=table",
+                 "+test=filters"]
   },
   "spec": "doc/interface.rst",
   "model": "model/amaryllis_model.py",

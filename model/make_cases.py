@@ -283,6 +283,64 @@ def cross_precision_cases(rng, first_position):
     return cases
 
 
+# Filter trees: the source is the exact prediction of one candidate
+
+def picture(kind, rng):
+    size = model.WINDOW_SIZE
+    row, column = np.mgrid[0:size, 0:size]
+    if kind == "uniform noise":
+        return rng.integers(0, model.SAMPLE_MAX + 1, size=(size, size))
+    if kind == "samples 0 and 1023 in a texture":
+        # Pure 0 and 1023 noise lets the four-sample costs saturate, so half the samples stay texture
+        extremes = model.SAMPLE_MAX * rng.integers(0, 2, size=(size, size))
+        return np.where(rng.random((size, size)) < 0.5, extremes, smooth_texture(rng))
+    # A clean checkerboard ties phase 1 with phase 3, so the squares carry a little noise
+    dark = rng.integers(0, 24, size=(size, size))
+    bright = rng.integers(model.SAMPLE_MAX - 23, model.SAMPLE_MAX + 1, size=(size, size))
+    return np.where((row + column) & 1, bright, dark)
+
+
+def exact_match(case, precision, phase_x, phase_y):
+    """The precision's best costs 0, no other candidate of it ties, and it sits at the phases.
+    Any error in that prediction then raises its cost to at least 2 and shows in the result."""
+    best = case.result.block_best[precision]
+    ties = [candidate for candidate in case.result.candidates[9 * precision:9 * precision + 9]
+            if candidate.block_cost == best.cost]
+    return (best.cost == 0 and len(ties) == 1
+            and (best.candidate.x & 3, best.candidate.y & 3) == (phase_x, phase_y))
+
+
+def filter_cases(rng, first_position):
+    wanted = [(3, phase_x, phase_y) for phase_y in range(4) for phase_x in range(4) if phase_x or phase_y]
+    wanted += [(2, 2, 0), (2, 0, 2), (2, 2, 2)]
+    kinds = ["uniform noise", "samples 0 and 1023 in a texture", "checkerboard near 0 and 1023"]
+    cases = []
+    for kind in kinds:
+        for precision, phase_x, phase_y in wanted:
+            for _ in range(400):
+                start_x = start_for(int(rng.integers(40, 88)), int(rng.integers(-20, 21)))
+                start_y = start_for(int(rng.integers(40, 88)), int(rng.integers(-20, 21)))
+                centre_x = model.four_sample_centre(start_x) + int(rng.integers(-3, 4))
+                centre_y = model.four_sample_centre(start_y) + int(rng.integers(-3, 4))
+                true_x = centre_x - (centre_x & 3) + phase_x
+                true_y = centre_y - (centre_y & 3) + phase_y
+                window = picture(kind, rng)
+                source = model.predict(window, true_x, true_y, model.filter_for(precision))
+                pred_a = (4 * (true_x - model.window_offset(start_x)), 4 * (true_y - model.window_offset(start_y)))
+                command = model.Command(start_x, start_y, *pred_a, -8000, 8000, lam=0,
+                                        position=first_position + len(cases))
+                case = Case(f"{kind}, exact {model.PRECISIONS[precision]} match at phases "
+                            f"({phase_x}, {phase_y})", command, window, source)
+                worst = max(candidate.block_cost for candidate in case.result.candidates)
+                if (exact_match(case, precision, phase_x, phase_y) and not any(case.result.clamps())
+                        and worst < model.BLOCK_COST_MAX):
+                    cases.append(case)
+                    break
+            else:
+                raise RuntimeError(f"no exact {kind} match at precision {precision}, phases ({phase_x}, {phase_y})")
+    return cases
+
+
 # Table ordering: two blocks for one position, and a neighbour in the same banks
 
 def table_cases(rng, position):
@@ -345,6 +403,8 @@ def main():
                 "Window extremes, predictor rounding ties, lambda 5 and 0 pairs, equal costs across precisions")
     write_cases(arguments.out / "table.hex", table_cases(rng, 48),
                 "Two blocks for one position and a neighbour in the same table banks")
+    write_cases(arguments.out / "filters.hex", filter_cases(rng, 0),
+                "Exact matches at every phase of both filter sets on noise, extreme and checkerboard pictures")
 
 
 if __name__ == "__main__":

@@ -336,7 +336,6 @@ module amaryllis #(
         .seg_valid   (seg_valid),
         .seg_luma8   (seg_luma8),
         .seg_set     (seg_set),
-        .seg_part    (seg_part),
         .seg_phase_x (seg_phase_x),
         .seg_phase_y (seg_phase_y),
         .h_valid     (luma_h_valid),
@@ -354,7 +353,6 @@ module amaryllis #(
         .seg_valid   (seg_valid),
         .seg_half6   (seg_half6),
         .seg_set     (seg_set),
-        .seg_part    (seg_part),
         .seg_phase_x (seg_phase_x),
         .seg_phase_y (seg_phase_y),
         .h_valid     (half_h_valid),
@@ -544,9 +542,12 @@ module amaryllis #(
     );
 
     // The next precision's first bank read issues within six cycles of the
-    // previous precision's last SATD
+    // previous precision's last SATD. A core reset in those six cycles aborts
+    // the block, so a window that spans one is not checked.
     assert property (@(posedge core_clk) disable iff (core_rst)
         !($past(satd_valid & ((satd_tag[5:0] == 6'd8) | (satd_tag[5:0] == 6'd17) | (satd_tag[5:0] == 6'd26)), 6)
+          && !$past(core_rst, 6) && !$past(core_rst, 5) && !$past(core_rst, 4)
+          && !$past(core_rst, 3) && !$past(core_rst, 2) && !$past(core_rst, 1)
           && !$past(|bank_rd_en, 5) && !$past(|bank_rd_en, 4) && !$past(|bank_rd_en, 3)
           && !$past(|bank_rd_en, 2) && !$past(|bank_rd_en, 1) && !(|bank_rd_en)));
 

@@ -17,7 +17,6 @@ module interp_half6 #(
     input  logic                                        seg_valid,
     input  logic [239:0]                                seg_half6,
     input  logic                                        seg_set,
-    input  logic [$clog2(16/FILTER_COLUMNS)-1:0]        seg_part,
     input  logic [1:0]                                  seg_phase_x,
     input  logic [1:0]                                  seg_phase_y,
 
@@ -83,10 +82,11 @@ module interp_half6 #(
         filter_y_h2 <= filter_y_h1;
     end
 
-    // columns of this part, without the two outer taps
+    // columns of this part, which window_read has shifted to sample 0,
+    // without the two outer taps
     logic [WINDOW*10-1:0] window;
 
-    assign window = seg_half6[(seg_part*FILTER_COLUMNS+1)*10 +: WINDOW*10];
+    assign window = seg_half6[10 +: WINDOW*10];
 
     for (genvar column = 0; column < FILTER_COLUMNS; column++) begin : g_column
 

@@ -19,7 +19,6 @@ module interp_luma8 #(
     input  logic                                        seg_valid,
     input  logic [239:0]                                seg_luma8,
     input  logic                                        seg_set,
-    input  logic [$clog2(16/FILTER_COLUMNS)-1:0]        seg_part,
     input  logic [1:0]                                  seg_phase_x,
     input  logic [1:0]                                  seg_phase_y,
 
@@ -88,10 +87,10 @@ module interp_luma8 #(
         phase_y_h2 <= phase_y_h1;
     end
 
-    // columns of this part
+    // columns of this part, which window_read has shifted to sample 0
     logic [WINDOW*10-1:0] window;
 
-    assign window = seg_luma8[seg_part*FILTER_COLUMNS*10 +: WINDOW*10];
+    assign window = seg_luma8[WINDOW*10-1:0];
 
     for (genvar column = 0; column < FILTER_COLUMNS; column++) begin : g_column
 

@@ -246,33 +246,48 @@ module residual_satd #(
     // column accumulation
     // bank 0 takes the newest slice, bank PARTS-1 returns to the adders
     logic signed [16:0] bank [PARTS][64];
-    logic               first_row_c6;
-    logic [2:0]         slice_offset_c6;
+    logic               first_row_c5;
+    logic [2:0]         slice_offset_c5;
+    logic [63:0]        negate_c6;
 
-    assign first_row_c6 = (row_c6[2:0] == 3'd0);
-    assign slice_offset_c6 = 3'((part_c6 * FILTER_COLUMNS) % 8);
+    assign first_row_c5 = (row_c5[2:0] == 3'd0);
+    assign slice_offset_c5 = 3'((part_c5 * FILTER_COLUMNS) % 8);
 
-    for (genvar m = 0; m < 8; m++) begin : g_acc_row
-        for (genvar k = 0; k < 8; k++) begin : g_acc_column
-            // H8[m][i] * H8[slice offset][k], both +1 or -1
-            logic               negate;
-            logic signed [16:0] base;
-            logic signed [16:0] term;
-
-            assign negate = ^(row_c6[2:0] & 3'(m)) ^ ^(slice_offset_c6 & 3'(k));
-            assign base = first_row_c6 ? '0 : bank[PARTS-1][m*8+k];
-            assign term = 17'(row_transform_c6[k % FILTER_COLUMNS]) ^ {17{negate}};
-
-            always_ff @(posedge gated_clk) begin
-                bank[0][m*8+k] <= base + term + 17'(negate);
+    // The signs are registered a stage early, so the shared row and part
+    // registers do not fan out into every accumulator in the adder's cycle.
+    always_ff @(posedge gated_clk) begin
+        for (int m = 0; m < 8; m++) begin
+            for (int k = 0; k < 8; k++) begin
+                // H8[m][i] * H8[slice offset][k], both +1 or -1
+                negate_c6[m*8+k] <= ^(row_c5[2:0] & 3'(m)) ^ ^(slice_offset_c5 & 3'(k));
             end
         end
     end
 
+    for (genvar m = 0; m < 8; m++) begin : g_acc_row
+        for (genvar k = 0; k < 8; k++) begin : g_acc_column
+            logic               negate;
+            logic signed [16:0] term;
+
+            assign negate = negate_c6[m*8+k];
+            assign term = 17'(row_transform_c6[k % FILTER_COLUMNS]) ^ {17{negate}};
+
+            always_ff @(posedge gated_clk) begin
+                bank[0][m*8+k] <= bank[PARTS-1][m*8+k] + term + 17'(negate);
+            end
+        end
+    end
+
+    // A band's first row starts from zero. The clear is applied on the way
+    // back to the adders, one cycle ahead, to keep it out of the adder's cycle.
     for (genvar b = 1; b < PARTS; b++) begin : g_rotate
         always_ff @(posedge gated_clk) begin
             for (int index = 0; index < 64; index++) begin
-                bank[b][index] <= bank[b-1][index];
+                if ((b == PARTS - 1) && first_row_c5) begin
+                    bank[b][index] <= '0;
+                end else begin
+                    bank[b][index] <= bank[b-1][index];
+                end
             end
         end
     end

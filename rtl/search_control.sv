@@ -2,8 +2,9 @@
 // and source are in, the engine is enabled, a result slot is free and the
 // previous block has issued its last read. Each precision then offers nine
 // clamped candidates around its centre to window_read, and the next precision
-// waits for the block tracker's best, which arrives here over the turnaround
-// hop and is turned into the first candidate in the same cycle.
+// waits for the block tracker's best. The best crosses the turnaround hop into
+// the centre register, and the first candidate is formed from it a cycle
+// later, so the hop and the clamp each have a cycle of their own.
 
 module search_control (
     input  logic        clk,
@@ -69,8 +70,6 @@ module search_control (
     logic [7:0]         step;
     logic [7:0]         bound_low;
     logic [7:0]         bound_high;
-    logic [7:0]         base_x;
-    logic [7:0]         base_y;
     logic signed [9:0]  sum_x;
     logic signed [9:0]  sum_y;
     logic               clamp_x_low;
@@ -82,7 +81,7 @@ module search_control (
 
     assign start = head_valid & window_ready & source_ready & core_enable & result_slot_free & (~reading | reads_done);
     assign turn = best_valid & (best_precision != 2'd3);
-    assign generate_next = issuing & (have_centre | turn) & (~cand_valid | cand_take);
+    assign generate_next = issuing & have_centre & (~cand_valid | cand_take);
 
     clock_gate u_clock_gate (
         .clk       (clk),
@@ -208,19 +207,16 @@ module search_control (
         endcase
     end
 
-    assign base_x = turn ? best_x : centre_x;
-    assign base_y = turn ? best_y : centre_y;
-
     always_comb begin
         case (column)
-            2'd0: sum_x = $signed({2'b00, base_x}) - $signed({2'b00, step});
-            2'd1: sum_x = $signed({2'b00, base_x});
-            default: sum_x = $signed({2'b00, base_x}) + $signed({2'b00, step});
+            2'd0: sum_x = $signed({2'b00, centre_x}) - $signed({2'b00, step});
+            2'd1: sum_x = $signed({2'b00, centre_x});
+            default: sum_x = $signed({2'b00, centre_x}) + $signed({2'b00, step});
         endcase
         case (row)
-            2'd0: sum_y = $signed({2'b00, base_y}) - $signed({2'b00, step});
-            2'd1: sum_y = $signed({2'b00, base_y});
-            default: sum_y = $signed({2'b00, base_y}) + $signed({2'b00, step});
+            2'd0: sum_y = $signed({2'b00, centre_y}) - $signed({2'b00, step});
+            2'd1: sum_y = $signed({2'b00, centre_y});
+            default: sum_y = $signed({2'b00, centre_y}) + $signed({2'b00, step});
         endcase
     end
 

@@ -316,6 +316,11 @@ module window_read #(
     end
 
     // segment register
+    // Each later part shifts the segment down by its columns, so the filters
+    // always take their window from sample 0 and need no part select behind
+    // the register.
+    localparam int PART_SHIFT = FILTER_COLUMNS * 10;
+
     always_ff @(posedge gated_clk) begin
         if (rst) begin
             seg_valid <= 1'b0;
@@ -332,11 +337,11 @@ module window_read #(
         seg_phase_y <= read_phase_y;
         seg_set <= read_set;
         seg_tag <= read_tag;
-        if (read_valid & (read_part == '0) & ~read_set) begin
-            seg_luma8 <= aligned;
+        if (read_valid & ~read_set) begin
+            seg_luma8 <= (read_part == '0) ? aligned : seg_luma8 >> PART_SHIFT;
         end
-        if (read_valid & (read_part == '0) & read_set) begin
-            seg_half6 <= aligned;
+        if (read_valid & read_set) begin
+            seg_half6 <= (read_part == '0) ? aligned : seg_half6 >> PART_SHIFT;
         end
     end
 

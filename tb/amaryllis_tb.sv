@@ -6,7 +6,7 @@ module amaryllis_tb;
 
     // Case files from model/make_cases.py
     localparam int STRIDE = 256;
-    localparam int MAX_BLOCKS = 24;
+    localparam int MAX_BLOCKS = 63;
     localparam int CASE_WORDS = STRIDE * (MAX_BLOCKS + 1);
     localparam int WORD_COMMAND = 0;
     localparam int WORD_WINDOW = 1;
@@ -20,6 +20,7 @@ module amaryllis_tb;
     localparam int STREAM = 0;
     localparam int CORNERS = 1;
     localparam int TABLE = 2;
+    localparam int FILTERS = 3;
 
     // Ring registers
     localparam logic [7:0] REG_IDENTITY = 8'h00;
@@ -88,7 +89,8 @@ module amaryllis_tb;
     logic [159:0] stream_words [CASE_WORDS];
     logic [159:0] corner_words [CASE_WORDS];
     logic [159:0] table_words [CASE_WORDS];
-    int block_count [3];
+    logic [159:0] filter_words [CASE_WORDS];
+    int block_count [4];
 
     // Stimulus queues and per-port state
     logic [95:0]  command_queue[$];
@@ -156,6 +158,8 @@ module amaryllis_tb;
     int           table_aborted_at [1024];
     logic [63:0]  last_entry_seen;
     int           last_ack_cycle;
+    int           last_read_latency;
+    int           acks_total;
 
     // Ring side scoreboard
     typedef struct {
@@ -254,7 +258,8 @@ module amaryllis_tb;
         case (handle / 64)
             STREAM: return stream_words[address];
             CORNERS: return corner_words[address];
-            default: return table_words[address];
+            TABLE: return table_words[address];
+            default: return filter_words[address];
         endcase
     endfunction
 
@@ -263,7 +268,7 @@ module amaryllis_tb;
     endfunction
 
     function automatic string block_name(int handle);
-        string files[3] = '{"stream", "corners", "table"};
+        string files[4] = '{"stream", "corners", "table", "filters"};
         return $sformatf("%s block %0d", files[handle / 64], handle % 64);
     endfunction
 
@@ -281,9 +286,15 @@ module amaryllis_tb;
         case (file)
             STREAM: $readmemh(path, stream_words);
             CORNERS: $readmemh(path, corner_words);
-            default: $readmemh(path, table_words);
+            TABLE: $readmemh(path, table_words);
+            default: $readmemh(path, filter_words);
         endcase
-        header = file == STREAM ? stream_words[0] : file == CORNERS ? corner_words[0] : table_words[0];
+        case (file)
+            STREAM: header = stream_words[0];
+            CORNERS: header = corner_words[0];
+            TABLE: header = table_words[0];
+            default: header = filter_words[0];
+        endcase
         if (header[31:0] != HEADER_MAGIC || header[63:48] != 16'(STRIDE)) begin
             $display("MISMATCH cases: %s is missing or has no valid header", path);
             errors++;
@@ -595,6 +606,8 @@ module amaryllis_tb;
                 check_entry(cost_addr, cost_data);
                 cost_busy = 1'b0;
                 last_ack_cycle = core_cycle;
+                last_read_latency = core_cycle - cost_start;
+                acks_total++;
             end
         end else if (cost_busy && core_cycle - cost_start > 800) begin
             report("table", $sformatf("read of %03h not answered in 800 cycles", cost_addr));
@@ -949,7 +962,8 @@ module amaryllis_tb;
         while ((ring_queue.size() > 0 || ring_in_busy || ring_expected.size() > 0) && ring_cycle - start < limit)
             @(posedge ring_clk);
         expect_true("progress", ring_queue.size() == 0 && !ring_in_busy && ring_expected.size() == 0,
-                    $sformatf("ring flits not answered in %0d ring cycles", limit));
+                    $sformatf("ring flits not answered in %0d ring cycles: %0d queued, ring_in_valid %0b ring_in_ready %0b, %0d expected, ring_out_valid %0b",
+                              limit, ring_queue.size(), ring_in_valid, ring_in_ready, ring_expected.size(), ring_out_valid));
     endtask
 
     task automatic ring_exchange(logic [31:0] request, output logic [31:0] response);
@@ -984,9 +998,7 @@ module amaryllis_tb;
         res_waiting = 1'b0;
     endfunction
 
-    task automatic core_reset_release();
-        @(posedge core_clk);
-        #(core_period * 0.5);
+    function automatic void core_reset_rise();
         core_rst_n = 1'b1;
         core_reset_release_time = $realtime;
         if (cost_busy)
@@ -994,6 +1006,23 @@ module amaryllis_tb;
         for (int address = 0; address < 1024; address++)
             if (table_aborted[address] && table_aborted_at[address] == 1 << 30)
                 table_aborted_at[address] = core_cycle;
+    endfunction
+
+    task automatic core_reset_release();
+        @(posedge core_clk);
+        #(core_period * 0.5);
+        core_reset_rise();
+    endtask
+
+    // A pulse that spans no rising edge reaches only the asynchronous side of the synchronizer.
+    // The block offered at the release must wait out the same closed cycles as after a long reset.
+    task automatic core_reset_pulse(int handle_at_release);
+        @(posedge core_clk);
+        #(core_period * 0.5);
+        core_reset_assert();
+        offer_at_release(handle_at_release);
+        #(core_period * 0.4);
+        core_reset_rise();
     endtask
 
     // Asserted half a period after a rising edge, between the drive and the sample
@@ -1023,12 +1052,30 @@ module amaryllis_tb;
         control_changed_at = $realtime;
     endfunction
 
-    task automatic ring_reset_release();
-        @(posedge ring_clk);
-        #(ring_period * 0.5);
+    function automatic void ring_reset_rise();
         ring_rst_n = 1'b1;
         ring_reset_release_time = $realtime;
         control_changed_at = $realtime;
+    endfunction
+
+    task automatic ring_reset_release();
+        @(posedge ring_clk);
+        #(ring_period * 0.5);
+        ring_reset_rise();
+    endtask
+
+    // Like the core pulse: no ring_clk edge sees the pin low, and the flit offered meanwhile
+    // must neither pass in the two cycles after the release nor be lost
+    task automatic ring_reset_pulse();
+        @(posedge ring_clk);
+        #(ring_period * 0.5);
+        ring_reset_assert();
+        opened_ring = 1'b0;
+        expect_open_ring = 1'b1;
+        if (!ring_in_busy)
+            ring_queue.push_front(flit(0, 0, 0, REG_CONTROL, 16'($urandom)));
+        #(ring_period * 0.4);
+        ring_reset_rise();
     endtask
 
     task automatic ring_reset(int cycles);
@@ -1213,6 +1260,15 @@ module amaryllis_tb;
         wait_results(block_count[CORNERS], block_count[CORNERS] * 2800, "corner cases");
     endtask
 
+    // Each block's source is the exact prediction of one candidate, which no other candidate of its
+    // precision ties, so a wrong bit anywhere in that prediction shows as a cost above 0.
+    task automatic test_filters();
+        auto_read_entries = 1'b1;
+        for (int index = 0; index < block_count[FILTERS]; index++)
+            send_block(block(FILTERS, index));
+        wait_results(block_count[FILTERS], block_count[FILTERS] * 2000, "filter cases");
+    endtask
+
     task automatic test_backpressure();
         int release_cycle;
         int third;
@@ -1351,6 +1407,21 @@ module amaryllis_tb;
         wait_results(4, 4000, "after the two-block reset");
         read_entries(block(STREAM, 5));
         read_entries(block(STREAM, 6));
+        wait_cost_idle(500);
+
+        // a pulse shorter than a cycle in mid-block
+        send_block(block(STREAM, 7));
+        wait_inputs_sent(3000, "block 7");
+        core_cycles(300);
+        $display("core reset pulse of %0.3f ns with block 7 running", core_period * 0.4);
+        core_reset_pulse(block(STREAM, 8));
+        wait_results(5, 4000, "after the short reset pulse");
+        read_entries(block(STREAM, 8));
+        read_entries(block(STREAM, 7));
+
+        // the ring traffic arrives faster than the node passes it, so the backlog needs time
+        stop_traffic = 1'b1;
+        wait_ring_idle(1000);
     endtask
 
     task automatic test_ring_reset();
@@ -1421,6 +1492,18 @@ module amaryllis_tb;
         ring_read(REG_STATUS);
         ring_read(REG_CONTROL);
         ring_read(REG_RESULTS);
+        wait_ring_idle(400);
+
+        // a pulse shorter than a ring cycle after the engine was disabled; the control read
+        // offered at the release must come back with the reset value
+        ring_write(REG_CONTROL, 16'h0000);
+        wait_ring_idle(100);
+        $display("ring reset pulse of %0.1f ns with a control read offered", ring_period * 0.4);
+        ring_reset_pulse();
+        wait_ring_idle(100);
+        ring_cycles(30);
+        ring_read(REG_STATUS);
+        ring_read(REG_CONTROL);
     endtask
 
     task automatic test_enable();
@@ -1587,6 +1670,68 @@ module amaryllis_tb;
             $display("reset %0d cycles before the observed write: new entries per precision %0d %0d %0d %0d",
                      offsets[trial], fresh[0], fresh[1], fresh[2], fresh[3]);
         end
+
+        table_read_phases(neighbour, second);
+    endtask
+
+    // Back-to-back reads of one bank, started one cycle later in each trial. The engine's timing
+    // repeats after a core reset, so one trial per cycle of the read period issues a read in the
+    // cycle just before the engine's writes to that bank begin. Every trial must see one read wait
+    // for those writes, or the reads never met them.
+    task automatic table_read_phases(int neighbour, int second);
+        int phases = 4;
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int phase = 0; phase < phases; phase++) begin
+                int results_before;
+                int acks_before;
+                int reads = 0;
+                int fastest = 1 << 30;
+                int slowest = 0;
+                int waited = 0;
+                int spacing = 1 << 30;
+                int previous_ack = -1;
+                int latencies[$];
+
+                core_reset(6);
+                results_before = results_total;
+                send_block(second);
+                wait_inputs_sent(2000, "second block");
+                core_cycles(phase);
+                acks_before = acks_total;
+                while (results_total == results_before && core_cycle - last_input_cycle < 4000) begin
+                    if (cost_queue.size() < 2) begin
+                        cost_queue.push_back(entry_address(neighbour, 4 * bank + reads % 4));
+                        reads++;
+                    end
+                    @(posedge core_clk);
+                    if (acks_total != acks_before) begin
+                        acks_before = acks_total;
+                        latencies.push_back(last_read_latency);
+                        if (previous_ack >= 0 && last_ack_cycle - previous_ack < spacing)
+                            spacing = last_ack_cycle - previous_ack;
+                        previous_ack = last_ack_cycle;
+                    end
+                end
+                expect_true("progress", results_total > results_before, "second block gave no result");
+                wait_cost_idle(500);
+
+                foreach (latencies[i]) begin
+                    if (latencies[i] < fastest)
+                        fastest = latencies[i];
+                    if (latencies[i] > slowest)
+                        slowest = latencies[i];
+                end
+                foreach (latencies[i])
+                    if (latencies[i] > fastest)
+                        waited++;
+                $display("bank %0d, phase %0d: %0d reads %0d to %0d cycles, %0d waited, acknowledges %0d cycles apart",
+                         bank, phase, latencies.size(), fastest, slowest, waited, spacing);
+                expect_true("ordering", waited >= 1,
+                            $sformatf("no read of bank %0d met the engine's writes in phase %0d", bank, phase));
+                if (bank == 0 && phase == 0 && spacing < 1 << 30)
+                    phases = spacing;
+            end
+        end
     endtask
 
     // Main
@@ -1635,6 +1780,8 @@ module amaryllis_tb;
         last_ring_response = '0;
         last_entry_seen = '0;
         last_ack_cycle = 0;
+        last_read_latency = 0;
+        acks_total = 0;
         status_busy_expected = -1;
         stop_traffic = 1'b0;
         core_trigger_armed = 1'b0;
@@ -1715,6 +1862,7 @@ module amaryllis_tb;
         load_cases("tests/cases/stream.hex", STREAM);
         load_cases("tests/cases/corners.hex", CORNERS);
         load_cases("tests/cases/table.hex", TABLE);
+        load_cases("tests/cases/filters.hex", FILTERS);
 
         case (test_name)
             "workload": watchdog_us = 40;
@@ -1724,7 +1872,8 @@ module amaryllis_tb;
             "core_reset": watchdog_us = 40;
             "ring_reset": watchdog_us = 30;
             "enable": watchdog_us = 40;
-            "table": watchdog_us = 40;
+            "table": watchdog_us = 70;
+            "filters": watchdog_us = 100;
             default: begin
                 $display("MISMATCH unknown test %s", test_name);
                 errors++;
@@ -1759,6 +1908,7 @@ module amaryllis_tb;
             "ring_reset": test_ring_reset();
             "enable": test_enable();
             "table": test_table();
+            "filters": test_filters();
             default: ;
         endcase
 
