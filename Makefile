@@ -16,9 +16,10 @@ CONFIG := signoff/amaryllis.toml
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-FLOW_COMMON := flow/config.tcl $(filter-out flow/synth/%,$(wildcard flow/*/*.tcl)) $(CONSTRAINTS)
+FLOW_COMMON := flow/config.tcl $(filter-out flow/synth/% flow/checks/%,$(wildcard flow/*/*.tcl)) $(CONSTRAINTS)
+SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: all synth floorplan scan pdn gpl place check early bench ci clean FORCE
+.PHONY: all synth floorplan scan pdn gpl place check check-negative early function bench ci ci-steps clean FORCE
 
 all: place check
 
@@ -28,17 +29,17 @@ scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/3_pdn.odb
 gpl: $(BUILD)/4_gpl.odb
 place: $(BUILD)/5_place.odb
-check: $(BUILD)/check_floorplan.ok
 
 # Content stamps
 # A stamp lists the hashes of a stage's inputs and the tool's version. It is
 # rewritten only when that list changes, and each stage depends on its stamp
 # alone, so a fresh checkout over an old build folder reruns nothing unless
-# some content differs.
+# some content differs. The scratch copy carries the shell's PID because CI
+# runs several makes on one build folder at once.
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(TOOL_VERSION); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); $(TOOL_VERSION); } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$*: inputs changed"; fi
 
 $(STAMPS)/synth.sha256: TOOL_VERSION = yosys -V
 $(STAMPS)/synth.sha256: design.json $(RTL) flow/synth.tcl $(wildcard flow/synth/*)
@@ -49,7 +50,6 @@ $(STAMPS)/scan.sha256: $(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON
 $(STAMPS)/pdn.sha256: $(BUILD)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(STAMPS)/gpl.sha256: $(BUILD)/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
 $(STAMPS)/place.sha256: $(BUILD)/4_gpl.odb flow/detail_place.tcl $(FLOW_COMMON)
-$(STAMPS)/check.sha256: $(BUILD)/5_place.odb flow/check_floorplan.tcl $(FLOW_COMMON)
 
 # $(call run,NAME,COMMAND): run one stage with its log under $(LOGS)
 define run
@@ -93,16 +93,157 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.sha256
 	$(call run,5_place,$(OPENROAD) flow/detail_place.tcl)
 	@test -s $@
 
-$(BUILD)/check_floorplan.ok: $(STAMPS)/check.sha256
-	$(call run,check_floorplan,$(OPENROAD) flow/check_floorplan.tcl)
+# Checks of the placed design
+CHECKS := constraints-func constraints-shift constraints-flow macros supplies floorplan
+CHECK_INPUTS := $(BUILD)/5_place.odb flow/checks/common.tcl flow/config.tcl
+$(foreach view,func shift flow,$(STAMPS)/check-constraints-$(view).sha256): $(CHECK_INPUTS) \
+    flow/checks/constraints.tcl $(CONSTRAINTS)
+$(STAMPS)/check-macros.sha256: $(CHECK_INPUTS) flow/checks/macros.tcl
+$(STAMPS)/check-supplies.sha256: $(CHECK_INPUTS) flow/checks/supplies.tcl
+$(STAMPS)/check-floorplan.sha256: $(CHECK_INPUTS) $(BUILD)/2_scan.odb flow/check_floorplan.tcl \
+    flow/place/regions.tcl flow/place/scan_rules.tcl
+
+check_constraints-func = env CHECK_SDC=constraints/func.sdc $(OPENROAD) flow/checks/constraints.tcl
+check_constraints-shift = env CHECK_SDC=constraints/shift.sdc $(OPENROAD) flow/checks/constraints.tcl
+check_constraints-flow = env CHECK_SDC=constraints/flow.sdc $(OPENROAD) flow/checks/constraints.tcl
+check_macros = $(OPENROAD) flow/checks/macros.tcl
+check_supplies = $(OPENROAD) flow/checks/supplies.tcl
+check_floorplan = $(OPENROAD) flow/check_floorplan.tcl
+
+check: $(addprefix check-,$(CHECKS))
+$(addprefix check-,$(CHECKS)): check-%: $(BUILD)/checks/%.ok
+$(BUILD)/checks/%.ok: $(STAMPS)/check-%.sha256
+	$(call run,check-$*,$(check_$*))
+	@mkdir -p $(@D)
 	@touch $@
 
-# Sign-off runs, which judge and build nothing
-early: $(BUILD)/5_place.odb
-	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/5_place.odb --out build/signoff_early
+# Each check must fail on a bad input and say why. These run every time,
+# on damaged copies of the placed database and on faulty constraints.
+NEGATIVE := $(BUILD)/negative
+EXPECT := tests/checks/expect
+NEGATIVES := constraints-names constraints-endpoints constraints-unread macros supplies floorplan chains \
+    chains-stitched
+# $(call damage,SCRIPT,NAME,VARIABLES): a damaged copy of the placed database
+define damage
+	@mkdir -p $(NEGATIVE)
+	env NEGATIVE_DB=$(NEGATIVE)/$(2).odb $(3) $(OPENROAD) $(1) > $(NEGATIVE)/$(2)_damage.log 2>&1 || \
+	    { tail -n 20 $(NEGATIVE)/$(2)_damage.log; exit 1; }
+endef
 
-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff_bench
+.PHONY: $(addprefix check-,$(CHECKS)) $(addprefix negative-,$(NEGATIVES))
+check-negative: $(addprefix negative-,$(NEGATIVES))
+
+negative-constraints-names: $(BUILD)/5_place.odb
+	$(EXPECT) fail $(NEGATIVE)/$@.log "FAIL names: 1 names match nothing" "port 'cmd_parity' not found" -- \
+	    env CHECK_SDC=tests/checks/missing_port.sdc $(OPENROAD) flow/checks/constraints.tcl
+
+negative-constraints-endpoints: $(BUILD)/5_place.odb
+	$(EXPECT) fail $(NEGATIVE)/$@.log "FAIL endpoints:" "FAIL inputs:" "FAIL output ports missing set_output_delay" -- \
+	    env CHECK_SDC=tests/checks/no_east_budgets.sdc $(OPENROAD) flow/checks/constraints.tcl
+
+negative-constraints-unread: $(BUILD)/5_place.odb
+	$(EXPECT) fail $(NEGATIVE)/$@.log "missing constraints tests/checks/absent.sdc" -- \
+	    env CHECK_SDC=tests/checks/absent.sdc $(OPENROAD) flow/checks/constraints.tcl
+
+negative-macros: $(BUILD)/5_place.odb
+	$(call damage,tests/checks/damage_macros.tcl,macros)
+	$(EXPECT) fail $(NEGATIVE)/$@.log \
+	    'FAIL u_cost_table.g_bank[1].u_bank.u_macro inside' \
+	    'FAIL g_window_bank[4].u_bank.u_macro apart: overlaps macros {g_window_bank[10].u_bank.u_macro}' \
+	    'FAIL u_source_buffer.g_bank[0].u_bank.u_macro grid: origin on the manufacturing grid 1, 150 signal pins off' -- \
+	    env CHECK_DB=$(NEGATIVE)/macros.odb $(OPENROAD) flow/checks/macros.tcl
+
+negative-supplies: $(BUILD)/5_place.odb
+	$(call damage,tests/checks/damage_supplies.tcl,supplies)
+	$(EXPECT) fail $(NEGATIVE)/$@.log "FAIL macro pins" "FAIL tap pins" "FAIL VDD in one piece" -- \
+	    env CHECK_DB=$(NEGATIVE)/supplies.odb $(OPENROAD) flow/checks/supplies.tcl
+
+negative-floorplan: $(BUILD)/5_place.odb
+	$(call damage,tests/checks/damage_floorplan.tcl,floorplan)
+	$(EXPECT) fail $(NEGATIVE)/$@.log "FAIL settings" "FAIL utilization" "FAIL aspect" \
+	    'FAIL keep-out g_window_bank[0].u_bank.u_macro' 'FAIL orientation g_window_bank[0].u_bank.u_macro' \
+	    "FAIL pin sides" "cmd_valid on the north edge" "FAIL pin layers" "res_valid on M8" \
+	    "FAIL routing settings" "FAIL power layers" "cmd_valid on M9" "FAIL region input" "NOT STITCHED" -- \
+	    env CHECK_DB=$(NEGATIVE)/floorplan.odb CHECK_SETTINGS=tests/checks/bad_settings.tcl \
+	    $(OPENROAD) flow/check_floorplan.tcl
+
+negative-chains: $(BUILD)/5_place.odb
+	$(call damage,tests/checks/stitch_chains.tcl,chains,STITCH=faulty)
+	$(EXPECT) fail $(NEGATIVE)/$@.log "FAIL chain balance" "FAIL chain 2" "control_enable_reg not on core_clk" -- \
+	    env CHECK_DB=$(NEGATIVE)/chains.odb $(OPENROAD) flow/check_floorplan.tcl
+
+# The same test chains stitched evenly must pass, so that the faults above
+# are the only reason for that failure
+negative-chains-stitched: $(BUILD)/5_place.odb
+	$(call damage,tests/checks/stitch_chains.tcl,chains_stitched)
+	$(EXPECT) print $(NEGATIVE)/$@.log "PASS chain 0:" "PASS chain 15:" "PASS chain balance" "PASS chain coverage" -- \
+	    env CHECK_DB=$(NEGATIVE)/chains_stitched.odb $(OPENROAD) flow/check_floorplan.tcl
+
+# Sign-off runs, which judge and build nothing. An early run passes only
+# with the verdict PARTIAL and no check failed or open.
+early: $(BUILD)/5_place.odb
+	@mkdir -p $(LOGS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/5_place.odb --out $(BUILD)/signoff_early \
+	    2>&1 | tee $(LOGS)/signoff_early.log
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    bad = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]; \
+	    print("early verdict", report["verdict"], "with checks not passed:", bad or "none"); \
+	    sys.exit(report["verdict"] != "PARTIAL" or bool(bad))' $(BUILD)/signoff_early/report.json
+
+# Mutants stay in although they may fail: the verdict must be PARTIAL or OPEN
+function:
+	@mkdir -p $(LOGS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function \
+	    2>&1 | tee $(LOGS)/signoff_function.log
+	@tail -n 1 $(LOGS)/signoff_function.log | grep -q -E '^SIGNOFF (PARTIAL|OPEN) '
+
+bench: function
+
+# CI: the function run beside the flow (before it with CI_SERIAL=1), then
+# the checks, the early run and the negative tests. Every step writes
+# "pass NAME" or "fail NAME" to the results, and a step without a line did
+# not run.
+CI_BUILD := build/ci
+CI_THREADS ?= 8
+CI_JOBS ?= 4
+CI_RESULTS := $(CI_BUILD)/results
+CI_FLOW := synth floorplan scan pdn gpl place
+CI_AFTER := $(addprefix check-,$(CHECKS)) early $(addprefix negative-,$(NEGATIVES))
+CI_STEPS := function $(CI_FLOW) $(CI_AFTER)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-step-%:
+	@if $(MAKE) --no-print-directory BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) $*; then \
+	    echo "pass $*" >> $(CI_RESULTS); \
+	else \
+	    echo "fail $*" >> $(CI_RESULTS); \
+	fi
+
+ci:
+	@mkdir -p $(CI_BUILD)
+	@rm -f $(CI_RESULTS)
+	@if [ -n "$(CI_SERIAL)" ]; then \
+	    $(MAKE) --no-print-directory ci-step-function > $(CI_BUILD)/function.out 2>&1; \
+	fi; \
+	if [ -z "$(CI_SERIAL)" ]; then \
+	    $(MAKE) --no-print-directory ci-step-function > $(CI_BUILD)/function.out 2>&1 & \
+	fi; \
+	for step in $(CI_FLOW); do \
+	    $(MAKE) --no-print-directory ci-step-$$step; \
+	    grep -q -x "pass $$step" $(CI_RESULTS) || break; \
+	done; \
+	if grep -q -x "pass place" $(CI_RESULTS); then \
+	    $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-step-,$(CI_AFTER)) || true; \
+	fi; \
+	wait; \
+	cat $(CI_BUILD)/function.out; \
+	echo "CI steps:"; \
+	for step in $(CI_STEPS); do \
+	    grep -x -E "(pass|fail) $$step" $(CI_RESULTS) || echo "not run $$step"; \
+	done; \
+	test "$$(grep -c '^pass ' $(CI_RESULTS))" -eq $(words $(CI_STEPS))
 
 clean:
-	rm -rf $(BUILD) build/signoff_early build/signoff_bench build/ci
+	rm -rf $(BUILD)

@@ -1,34 +1,33 @@
-# Holds the placed design and the flow's settings to the floorplan and scan targets
+# The placed design and the flow's settings against the floorplan and scan targets
 
-source flow/config.tcl
+source flow/checks/common.tcl
 source flow/place/regions.tcl
+source flow/place/scan_rules.tcl
 
-set placed_db $build_dir/5_place.odb
-if {[info exists ::env(CHECK_DB)]} {
-    set placed_db $::env(CHECK_DB)
-}
-set scan_db $build_dir/2_scan.odb
-foreach path [list $placed_db $scan_db] {
-    if {![file exists $path]} {
-        error "missing database $path"
-    }
+# A damaged copy of the settings can stand in for the flow's own
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    source $::env(CHECK_SETTINGS)
 }
 
-set failures 0
-proc verdict {item ok message} {
-    global failures
-    if {$ok} {
-        puts "PASS $item: $message"
-    } else {
-        puts "FAIL $item: $message"
-        incr failures
-    }
-}
+# Targets
+set target_utilization 0.52
+set target_spares 0.02
+set target_aspect 1.5
+set target_halo 1.08
+set signal_layers {M2 M7}
+set power_only {M8 M9}
+set core_chains 15
+set chain_spread 0.05
 
-# Cell area after the scan swap, from the scan checkpoint in a database of its own
-set scan_database [odb::dbDatabase_create]
-odb::read_db $scan_database $scan_db
-set scan_block [[$scan_database getChip] getBlock]
+# Settings
+verdict settings [expr {$core_utilization == $target_utilization && $spare_fraction == $target_spares &&
+                        $aspect_ratio == $target_aspect && $region_density_limit <= 0.65}] \
+    "utilization $core_utilization, spares $spare_fraction, aspect $aspect_ratio, region limit $region_density_limit"
+
+# Cell area after the scan swap, before any buffer of placement
+set scan_db [odb::dbDatabase_create]
+odb::read_db $scan_db $build_dir/2_scan.odb
+set scan_block [[$scan_db getChip] getBlock]
 set dbu [$scan_block getDbUnitsPerMicron]
 set square [expr {double($dbu) * $dbu}]
 set cell_area 0.0
@@ -42,336 +41,374 @@ foreach inst [$scan_block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-odb::dbDatabase_destroy $scan_database
+odb::dbDatabase_destroy $scan_db
 
-read_db $placed_db
+read_db [database_under_test]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
-set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 
 # Outline
-set utilization [expr {100 * ($cell_area * (1.0 + $spare_fraction) + $macro_area) / ($core_width * $core_height)}]
-verdict utilization [expr {abs($utilization - 100 * $core_utilization) <= 1.0}] \
-    "[format %.2f $utilization]% at the floorplan, target [expr {100 * $core_utilization}]% +/- 1"
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set utilization [expr {($cell_area * (1.0 + $target_spares) + $macro_area) / ($core_width * $core_height)}]
+verdict utilization [expr {abs($utilization - $target_utilization) <= 0.01}] \
+    "[format %.2f [expr {100 * $utilization}]]% with spares, target [expr {100 * $target_utilization}]% +/- 1"
 set aspect [expr {$core_width / $core_height}]
-verdict aspect_ratio [expr {abs($aspect / $aspect_ratio - 1.0) <= 0.01}] \
-    "[format %.4f $aspect], target $aspect_ratio +/- 1%"
+verdict aspect [expr {abs($aspect / $target_aspect - 1.0) <= 0.01}] \
+    "[format %.3f $core_width] x [format %.3f $core_height] um, [format %.4f $aspect], target $target_aspect east-west +/- 1%"
 
-# Macros
-set macros {}
+# Macros by kind, numbered by the last index in the name
+set banks {}
 foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
+        set number [lindex [regexp -all -inline {[0-9]+} [$inst getName]] end]
+        dict set banks $master $number $inst
     }
 }
-verdict macro_count [expr {[llength $macros] == 20}] "[llength $macros] macros"
-
-set m4 [$tech findLayer M4]
-set m4_grid [$block findTrackGrid $m4]
-if {$m4_grid eq "NULL"} {
-    error "no M4 track grid in $placed_db"
+proc display {inst} {
+    return [string map {\\ {}} [$inst getName]]
 }
-set m4_tracks [$m4_grid getGridY]
-set grid [expr {round([$tech getManufacturingGrid])}]
-set bands [region_boxes $block]
-
-proc band_of {box} {
-    global bands
-    set center [expr {([$box xMin] + [$box xMax]) / 2}]
-    dict for {name band} $bands {
-        if {$center >= [lindex $band 0] && $center < [lindex $band 2]} {
-            return $name
-        }
+proc bank {master number} {
+    global banks
+    if {![dict exists $banks $master $number]} {
+        error "no $master bank $number"
     }
-    return outside
+    return [dict get $banks $master $number]
 }
 
-# Pins face west in R0 and east in MY
-proc pin_side {inst} {
-    switch [$inst getOrient] {
-        R0 {return west}
-        MY {return east}
-        default {return other}
-    }
-}
-
-# The macro whose pins face this one's across a channel at the same height
-proc facing_partner {inst} {
-    global macros
-    set box [$inst getBBox]
-    foreach other $macros {
-        if {$other eq $inst || [$other getMaster] ne [$inst getMaster]} {
-            continue
-        }
-        set other_box [$other getBBox]
-        if {[$other_box yMin] != [$box yMin]} {
-            continue
-        }
-        if {[pin_side $inst] eq "east" && [pin_side $other] eq "west" && [$other_box xMin] > [$box xMax]} {
-            return $other
-        }
-        if {[pin_side $inst] eq "west" && [pin_side $other] eq "east" && [$other_box xMax] < [$box xMin]} {
-            return $other
-        }
-    }
-    return ""
-}
-
-array set macro_band {fakeregfile_64x64 window fakeregfile_32x46 satd fakeram_256x64 table}
-set std_cells {}
+# Keep-outs: a halo on every side, and no cell inside it
+set cells {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
-        lappend std_cells $inst
+        lappend cells [$inst getBBox]
     }
 }
-
-foreach inst $macros {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    set box [$inst getBBox]
-
-    verdict "macro $name fixed" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
-
-    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
-    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
-    set off_track 0
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+dict for {master numbered} $banks {
+    dict for {number inst} $numbered {
+        set halo [$inst getHalo]
+        if {$halo eq "NULL"} {
+            verdict "keep-out [display $inst]" 0 "no halo"
             continue
         }
-        foreach shape [[$iterm getMTerm] getMPins] {
-            foreach pin_box [$shape getGeometry] {
-                if {[$pin_box getTechLayer] ne $m4} {
-                    continue
-                }
-                set center [expr {[$box yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
-                if {[lsearch -integer -sorted $m4_tracks $center] < 0} {
-                    incr off_track
-                }
+        set box [$inst getBBox]
+        set smallest [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) / double($dbu)}]
+        set x1 [expr {[$box xMin] - [$halo xMin]}]
+        set y1 [expr {[$box yMin] - [$halo yMin]}]
+        set x2 [expr {[$box xMax] + [$halo xMax]}]
+        set y2 [expr {[$box yMax] + [$halo yMax]}]
+        set inside 0
+        foreach cell $cells {
+            if {[$cell xMin] < $x2 && $x1 < [$cell xMax] && [$cell yMin] < $y2 && $y1 < [$cell yMax]} {
+                incr inside
             }
         }
+        verdict "keep-out [display $inst]" [expr {$smallest >= $target_halo - 1e-6 && $inside == 0}] \
+            "halo [format %.3f $smallest] um, target $target_halo, $inside cells inside"
     }
-    verdict "macro $name grid" [expr {$inside && $on_grid && $off_track == 0}] \
-        "inside core $inside, on manufacturing grid $on_grid, signal pins off the M4 tracks $off_track"
-
-    set overlaps {}
-    foreach other $macros {
-        if {$other eq $inst} {
-            continue
-        }
-        set other_box [$other getBBox]
-        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
-            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-            lappend overlaps [$other getName]
-        }
-    }
-    verdict "macro $name overlap" [expr {[llength $overlaps] == 0}] "overlaps {$overlaps}"
-
-    # Orientation by region: window and table banks face a partner across a
-    # channel, source banks face the SATD logic to their west
-    set band [band_of $box]
-    set expected $macro_band($master)
-    if {$master eq "fakeregfile_32x46"} {
-        set oriented [expr {[$inst getOrient] eq "R0"}]
-    } else {
-        set oriented [expr {[facing_partner $inst] ne ""}]
-    }
-    verdict "macro $name orientation" [expr {$band eq $expected && $oriented}] \
-        "[$inst getOrient] in the $band band, expected the $expected band with pins facing [expr {$master eq "fakeregfile_32x46" ? "west" : "a partner"}]"
-
-    # Keep-out: a halo, and no standard cell inside it
-    set halo [$inst getHalo]
-    if {$halo eq "NULL"} {
-        verdict "macro $name keep-out" 0 "no halo"
-        continue
-    }
-    set x1 [expr {[$box xMin] - [$halo xMin]}]
-    set y1 [expr {[$box yMin] - [$halo yMin]}]
-    set x2 [expr {[$box xMax] + [$halo xMax]}]
-    set y2 [expr {[$box yMax] + [$halo yMax]}]
-    set intruders 0
-    foreach cell $std_cells {
-        set cell_box [$cell getBBox]
-        if {[$cell_box xMin] < $x2 && $x1 < [$cell_box xMax] && [$cell_box yMin] < $y2 && $y1 < [$cell_box yMax]} {
-            incr intruders
-        }
-    }
-    set smallest [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) / double($dbu)}]
-    verdict "macro $name keep-out" [expr {$smallest >= 1.0 && $intruders == 0}] \
-        "halo [format %.2f $smallest] um, cells inside $intruders"
 }
 
-# Pins by edge and layer
-set edges {
+# Orientation: a pair faces its pins into the channel between its banks,
+# the west bank mirrored (MY) and the east bank not (R0)
+proc facing {west east} {
+    set a [$west getBBox]
+    set b [$east getBBox]
+    if {[$a xMin] > [$b xMin]} {
+        lassign [list $east $west $b $a] west east a b
+    }
+    return [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0" &&
+                  [$a yMin] == [$b yMin] && [$a xMax] < [$b xMin]}]
+}
+set pairs {}
+for {set number 0} {$number < 6} {incr number} {
+    lappend pairs [bank fakeregfile_64x64 $number] [bank fakeregfile_64x64 [expr {$number + 6}]]
+}
+lappend pairs [bank fakeram_256x64 0] [bank fakeram_256x64 1] [bank fakeram_256x64 2] [bank fakeram_256x64 3]
+foreach {first second} $pairs {
+    verdict "orientation [display $first]" [facing $first $second] \
+        "[$first getOrient] facing [display $second] [$second getOrient]"
+}
+for {set number 0} {$number < 4} {incr number} {
+    set inst [bank fakeregfile_32x46 $number]
+    verdict "orientation [display $inst]" [expr {[$inst getOrient] eq "R0"}] "[$inst getOrient], pins west to the SATD logic"
+}
+
+# Pin sides. East pins stand clear of the table banks' span, the ring's
+# in the west quarter of the south edge, the corner's within 10 um of it.
+set sides {
     west  {cmd_* win_* src_*}
     east  {res_* cost_*}
-    south {ring_in_* ring_out_* core_clk ring_clk core_rst_n ring_rst_n}
+    south {ring_*}
+    corner {core_clk ring_clk core_rst_n ring_rst_n}
     north {scan_*}
 }
-set corner_ports {core_clk ring_clk core_rst_n ring_rst_n}
-set lowest [[$tech findLayer $min_signal_layer] getRoutingLevel]
-set highest [[$tech findLayer $max_signal_layer] getRoutingLevel]
-set wrong_edge {}
+set table_low [tcl::mathfunc::min {*}[lmap number {0 1 2 3} {[[bank fakeram_256x64 $number] getBBox] yMin}]]
+set table_high [tcl::mathfunc::max {*}[lmap number {0 1 2 3} {[[bank fakeram_256x64 $number] getBBox] yMax}]]
+set lowest [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set highest [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set misplaced {}
 set wrong_layer {}
-set unplaced {}
+set ports 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
+    incr ports
     set name [string map {\\ {}} [$bterm getName]]
-    set expected ""
-    dict for {edge patterns} $edges {
+    set side ""
+    dict for {candidate patterns} $sides {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
-                set expected $edge
+                set side $candidate
             }
         }
     }
     set bpins [$bterm getBPins]
-    if {[llength $bpins] == 0} {
-        lappend unplaced $name
+    if {$side eq "" || [llength $bpins] == 0} {
+        lappend misplaced "$name unplanned or unplaced"
         continue
     }
     foreach bpin $bpins {
-        if {[$bpin getPlacementStatus] eq "NONE"} {
-            lappend unplaced $name
-        }
         foreach pin_box [$bpin getBoxes] {
             set level [[$pin_box getTechLayer] getRoutingLevel]
             if {$level < $lowest || $level > $highest} {
                 lappend wrong_layer "$name on [[$pin_box getTechLayer] getName]"
             }
-            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-            set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
-                south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$die xMin]}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$die yMin]}]
+            set distances [list west $x east [expr {[$die dx] - $x}] south $y north [expr {[$die dy] - $y}]]
             set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
-            if {$edge ne $expected} {
-                lappend wrong_edge "$name on the $edge edge"
-            } elseif {$name in $corner_ports && $x - [$die xMin] > 10 * $dbu} {
-                lappend wrong_edge "$name [expr {($x - [$die xMin]) / $dbu}] um from the south-west corner"
+            set ok [expr {$edge eq $side}]
+            switch $side {
+                east {set ok [expr {$ok && ($y + [$die yMin] <= $table_low || $y + [$die yMin] >= $table_high)}]}
+                south {set ok [expr {$ok && $x <= [$die dx] / 4}]}
+                corner {set ok [expr {$edge in {south west} && $x + $y <= 10 * $dbu}]}
+            }
+            if {!$ok} {
+                lappend misplaced "$name on the $edge edge at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um"
             }
         }
     }
 }
-verdict pins_placed [expr {[llength $unplaced] == 0}] "unplaced {$unplaced}"
-verdict pin_edges [expr {[llength $wrong_edge] == 0}] "misplaced {[lrange $wrong_edge 0 9]}"
-verdict pin_layers [expr {[llength $wrong_layer] == 0}] "outside $min_signal_layer to $max_signal_layer {[lrange $wrong_layer 0 9]}"
+verdict "pin sides" [expr {$ports > 0 && [llength $misplaced] == 0}] "$ports ports, [llength $misplaced] misplaced {[join [lrange $misplaced 0 4] ", "]}"
+verdict "pin layers" [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] outside $signal_layers {[join [lrange $wrong_layer 0 4] ", "]}"
 
-# Routing layers of the flow's settings
-set routing_ok 1
+# Routing layers: the flow's signal and clock ranges within M2 to M7, and
+# wires on M8 and M9 only for VDD and VSS, whose straps must be there
+set level_of [dict create]
 foreach layer [list $min_signal_layer $max_signal_layer $min_clock_layer $max_clock_layer] {
-    set level [[$tech findLayer $layer] getRoutingLevel]
-    if {$level < [[$tech findLayer M2] getRoutingLevel] || $level > [[$tech findLayer M7] getRoutingLevel]} {
-        set routing_ok 0
-    }
+    set found [$tech findLayer $layer]
+    dict set level_of $layer [expr {$found eq "NULL" ? -1 : [$found getRoutingLevel]}]
 }
-verdict routing_layers $routing_ok "signals $min_signal_layer-$max_signal_layer, clocks $min_clock_layer-$max_clock_layer"
-
-# Power straps on every layer of the grid, and every supply pin on its net
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-        verdict "grid $net_name" 0 "no net"
-        continue
-    }
-    set layers {}
+set ranges_ok [expr {[dict get $level_of $min_signal_layer] >= $lowest && [dict get $level_of $max_signal_layer] <= $highest &&
+                     [dict get $level_of $min_clock_layer] >= [dict get $level_of $min_signal_layer] &&
+                     [dict get $level_of $max_clock_layer] <= [dict get $level_of $max_signal_layer] &&
+                     [lsort $power_layers] eq [lsort $power_only]}]
+verdict "routing settings" $ranges_ok \
+    "signals $min_signal_layer to $max_signal_layer, clocks $min_clock_layer to $max_clock_layer, power $power_layers"
+set intruders {}
+set strapped [dict create]
+foreach net [$block getNets] {
+    set supply [expr {[$net getName] in {VDD VSS}}]
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {![$wire isVia]} {
-                dict set layers [[$wire getTechLayer] getName] 1
+            if {[$wire isVia]} {
+                continue
+            }
+            set layer [[$wire getTechLayer] getName]
+            if {$layer in $power_only} {
+                if {$supply} {
+                    dict set strapped "[$net getName] $layer" 1
+                } else {
+                    lappend intruders "[$net getName] on $layer"
+                }
             }
         }
     }
-    foreach layer {M1 M2 M5 M6 M7 M8 M9} {
-        verdict "grid $net_name $layer" [dict exists $layers $layer] "straps on $layer"
+}
+verdict "power layers" [expr {[llength $intruders] == 0 && [dict size $strapped] == 4}] \
+    "straps {[join [lsort [dict keys $strapped]] ", "]}, other nets {[join [lrange $intruders 0 4] ", "]}"
+
+# Region densities before the tree, of all placed cells and of the units
+# that the plan puts in each region. The second is judged only while most
+# of the cell area can be traced to a unit.
+set densities [region_densities $block]
+set named [dict get $densities named_share]
+foreach name [dict keys [region_boxes $block]] {
+    set free [dict get $densities $name free]
+    set placed [expr {[dict get $densities $name placed] / $free}]
+    set planned [expr {[dict get $densities $name planned] / $free}]
+    verdict "region $name" [expr {$placed <= 0.65}] \
+        "[format %.1f [expr {100 * $placed}]]% of the free area in cells, limit 65%"
+    if {$named >= 0.8} {
+        verdict "region $name units" [expr {$planned <= 0.65}] "[format %.1f [expr {100 * $planned}]]% of the free area for the units planned there, limit 65%"
     }
 }
-set unconnected {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type ni {POWER GROUND}} {
+if {$named < 0.8} {
+    puts "NOTE regions: only [format %.1f [expr {100 * $named}]]% of the cell area traces to a unit, so the units' densities are not judged"
+}
+
+# Scan flops by clock, traced from each clock port through buffers and clock gates
+proc clock_sinks {port} {
+    global block
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no port $port"
+    }
+    set sinks {}
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
             continue
         }
-        set net [$iterm getNet]
-        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-        if {$net eq "NULL" || [$net getName] ne $expected} {
-            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock]} {
+                continue
+            }
+            if {[is_flop $master]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend sinks $inst
+                }
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+set clock_of [dict create]
+set scan_count [dict create]
+foreach clock {core_clk ring_clk} {
+    dict set scan_count $clock 0
+    set plain 0
+    foreach inst [clock_sinks $clock] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            dict set clock_of [$inst getName] $clock
+            dict incr scan_count $clock
+        } else {
+            incr plain
+        }
+    }
+    puts "NOTE scan flops on $clock: [dict get $scan_count $clock], and $plain flops outside scan"
+}
+set unclocked {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+        if {![dict exists $clock_of [$inst getName]]} {
+            lappend unclocked [$inst getName]
         }
     }
 }
-verdict supply_pins [expr {[llength $unconnected] == 0}] "[llength $unconnected] unconnected {[lrange $unconnected 0 4]}"
-foreach net_name {VDD VSS} {
-    set status [catch {check_power_grid -net $net_name} result]
-    verdict "grid $net_name connected" [expr {$status == 0 && $result == 1}] "check_power_grid gave $result"
-}
+verdict "scan clocks" [expr {$scan_flops > 0 && [llength $unclocked] == 0}] \
+    "$scan_flops scan flops, [llength $unclocked] on neither clock {[join [lrange $unclocked 0 4] ", "]}"
 
-# Region densities before the tree
-set densities [region_densities $block]
-foreach name [dict keys $bands] {
-    set free [dict get $densities $name free]
-    set placed [expr {100 * [dict get $densities $name placed] / $free}]
-    set planned [expr {100 * [dict get $densities $name planned] / $free}]
-    set limit [expr {100 * $region_density_limit}]
-    verdict "region $name" [expr {$placed <= $limit && $planned <= $limit}] \
-        "placed [format %.1f $placed]%, its units [format %.1f $planned]%, limit $limit%"
-}
-set share [expr {100 * [dict get $densities named_share]}]
-verdict unit_names [expr {$share >= 80.0}] "[format %.1f $share]% of the cell area carries a unit name"
-
-# Scan chains, once stitched
+# Chains. Until placement stitches them every scan input hangs on the tie
+# net, and the chains are reported as not judged.
 set tie_net [$block findNet scan_si_low]
-if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] > 1} {
-    puts "NOTE chains: scan inputs are still tied low, so chain balance is not judged yet"
-} else {
-    set lengths {}
-    for {set chain 0} {$chain < 16} {incr chain} {
-        set port [$block findBTerm "scan_in\[$chain\]"]
-        set count 0
-        set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-        set visited {}
-        while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
-            dict set visited [$net getName] 1
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    incr count
-                    foreach out [[$iterm getInst] getITerms] {
-                        if {[$out isOutputSignal]} {
-                            set next [$out getNet]
-                        }
-                    }
-                }
-            }
-            if {$next eq "NULL"} {
-                foreach iterm [$net getITerms] {
-                    set cell [$iterm getInst]
-                    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|DLL)} [[$cell getMaster] getName]]} {
-                        foreach out [$cell getITerms] {
-                            if {[$out isOutputSignal]} {
-                                set next [$out getNet]
-                            }
-                        }
-                    }
-                }
-            }
-            set net $next
+set tied 0
+if {$tie_net ne "NULL"} {
+    foreach iterm [$tie_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            incr tied
         }
-        lappend lengths $count
     }
-    set core_lengths [lrange $lengths 0 14]
-    set longest [tcl::mathfunc::max {*}$core_lengths]
-    set shortest [tcl::mathfunc::min {*}$core_lengths]
-    verdict chain_balance [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] "core chains {$core_lengths}"
-    verdict ring_chain [expr {[lindex $lengths 15] > 0}] "chain 15 holds [lindex $lengths 15] flops"
+}
+if {$tied > 0} {
+    set core_flops [dict get $scan_count core_clk]
+    puts "NOTE chains: NOT STITCHED, $tied scan inputs are tied low, so the 16 chains are not judged.\
+ Chains 0 to 14 would hold [expr {$core_flops / $core_chains}] or [expr {($core_flops + $core_chains - 1) / $core_chains}] core_clk flops,\
+ chain 15 [dict get $scan_count ring_clk] ring_clk flops."
+    finish check_floorplan
 }
 
-if {$failures > 0} {
-    puts "check_floorplan: $failures failed"
-    exit 1
+# Each chain from its scan input to its scan output. A link may pass one
+# buffer or inverter, and every flop of a chain must be on the chain's clock.
+proc follow {net} {
+    set next {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend next [list [$inst getName] $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend next [list buffer [$out getNet]]
+                }
+            }
+        }
+    }
+    return $next
 }
-puts "check_floorplan: all passed"
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set clock [expr {$chain < $core_chains ? "core_clk" : "ring_clk"}]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port "scan_out\[$chain\]"
+    set nets [expr {$port eq "NULL" ? {} : [list [$port getNet] 0]}]
+    set count 0
+    set mixed {}
+    set ended 0
+    set visited [dict create]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net depth]
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        if {[$block findBTerm $out_port] ne "NULL" && [[$block findBTerm $out_port] getNet] eq $net} {
+            set ended 1
+        }
+        set steps [follow $net]
+        set flops [lsearch -all -inline -not -index 0 $steps buffer]
+        if {[llength $flops] > 1} {
+            lappend mixed "[llength $flops] scan inputs on [$net getName]"
+        }
+        foreach step $steps {
+            lassign $step kind item
+            if {$kind eq "buffer"} {
+                if {$depth == 0} {
+                    lappend nets $item 1
+                }
+                continue
+            }
+            incr count
+            if {![dict exists $clock_of $kind] || [dict get $clock_of $kind] ne $clock} {
+                lappend mixed "$kind not on $clock"
+            }
+            foreach out [$item getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend nets [$out getNet] 0
+                }
+            }
+        }
+    }
+    incr chained $count
+    lappend lengths $count
+    verdict "chain $chain" [expr {$count > 0 && $ended && [llength $mixed] == 0}] \
+        "$count flops on $clock, reaches $out_port $ended, faults {[join [lrange $mixed 0 4] ", "]}"
+}
+set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+verdict "chain balance" [expr {$shortest > 0 && $longest <= (1.0 + $chain_spread) * $shortest}] \
+    "core chains {$core_lengths}, within [expr {round(100 * $chain_spread)}]%"
+verdict "chain coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+
+finish check_floorplan
