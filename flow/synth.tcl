@@ -29,13 +29,17 @@ if {$top eq "" || ![llength $design_files]} {
     error "design.json names no top or no files"
 }
 
-# Libraries: run-time copies of the LVT cells at SS, unpacked for ABC
+# Libraries: run-time copies of the logic cells at SS, unpacked for ABC.
+# LVT comes first and also gives the flops. ABC may pick RVT and SLVT where
+# they serve the delay target, and the Vt shares are reported below.
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set logic_libs {}
-foreach name {AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122} {
-    set copy $build_dir/lib/$name.lib
-    exec gzip -dc $library_dir/asap7sc7p5t_$name.lib.gz > $copy
-    lappend logic_libs $copy
+foreach vt {LVT RVT SLVT} {
+    foreach name [list AO_${vt}_SS_nldm_211120 OA_${vt}_SS_nldm_211120 SIMPLE_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122] {
+        set copy $build_dir/lib/$name.lib
+        exec gzip -dc $library_dir/asap7sc7p5t_$name.lib.gz > $copy
+        lappend logic_libs $copy
+    }
 }
 set flop_lib $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set macro_libs {}
@@ -80,6 +84,24 @@ chformal -remove
 synth -top $top -noabc
 select -assert-none {t:$_DLATCH*} {t:$_SR_*}
 design -save generic
+
+# Top-level nets by the unit instance that drives them. Flattening names a
+# unit's output flops and boundary cells after the top net, so the placement
+# reports look such names up here.
+set report [open $build_dir/synth_nets.txt w]
+set unit_nets 0
+foreach inst [split [string trim [tee -q -s result.string select -list $top/c:u_*]] \n] {
+    set inst_name [lindex [split $inst /] end]
+    set driven [tee -q -s result.string select -list $top/c:$inst_name %co $top/c:$inst_name %d]
+    foreach wire [split [string trim $driven] \n] {
+        puts $report "[lindex [split $wire /] end] $inst_name"
+        incr unit_nets
+    }
+}
+close $report
+if {$unit_nets == 0} {
+    error "no top-level net is driven by a unit instance"
+}
 
 # Per-unit count on a hierarchical map
 dfflibmap -liberty $flop_lib {*}$flop_dont_use
@@ -128,6 +150,11 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 
+# ABC leaves its cells unnamed. autoname gives each one the name of a net it
+# drives or reads, which carries the unit's instance path, so that placement
+# can report densities and paths by unit.
+autoname
+
 # Everything mapped, no barred flop
 check -assert
 select -assert-none {t:$*}
@@ -135,3 +162,12 @@ select -assert-none t:DFFHQx4_ASAP7*
 
 tee -q -o $build_dir/synth_stat.txt stat -top $top {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+
+# Vt shares of the standard cells
+set cell_total [lindex [tee -q -s result.string select -count t:*_ASAP7_75t_*] 0]
+set report [open $build_dir/synth_vt.txt w]
+foreach {flavour suffix} {LVT L RVT R SLVT SL} {
+    set count [lindex [tee -q -s result.string select -count t:*_ASAP7_75t_$suffix] 0]
+    puts $report [format "%-5s %7d %6.2f%%" $flavour $count [expr {100.0 * $count / $cell_total}]]
+}
+close $report

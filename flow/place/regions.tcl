@@ -39,15 +39,61 @@ proc overlap_area {box x1 y1 x2 y2} {
     return [expr {double($width) * $height}]
 }
 
-# The unit whose name appears in the instance path, or "" if none does
+# Top-level nets by the unit instance that drives them, from synthesis
+proc unit_nets {} {
+    global build_dir unit_net_map
+    if {[info exists unit_net_map]} {
+        return $unit_net_map
+    }
+    set path $build_dir/synth_nets.txt
+    if {![file exists $path]} {
+        error "missing $path, which synthesis writes"
+    }
+    set unit_net_map [dict create]
+    set file [open $path]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line] != 2} {
+            close $file
+            error "$path: unreadable line '$line'"
+        }
+        dict set unit_net_map {*}$line
+    }
+    close $file
+    return $unit_net_map
+}
+
+# The unit instance that an instance name belongs to, or "". A name without
+# an instance path is named after a top-level net (the flops and boundary
+# cells of a unit's outputs), so its longest leading net name is looked up.
+proc unit_instance_of {name} {
+    set name [string map {\\ {}} $name]
+    set parts [split $name "./"]
+    if {[llength $parts] > 1} {
+        return [lindex $parts 0]
+    }
+    set nets [unit_nets]
+    set cuts [regexp -all -indices -inline {[_\[]} $name]
+    for {set i [llength $cuts]} {$i >= 0} {incr i -1} {
+        set end [expr {$i == [llength $cuts] ? [string length $name] : [lindex $cuts $i 0]}]
+        set prefix [string range $name 0 [expr {$end - 1}]]
+        if {[dict exists $nets $prefix]} {
+            return [dict get $nets $prefix]
+        }
+    }
+    return ""
+}
+
+# The region and unit that the plan gives an instance, or "" if none
 proc unit_of {name} {
     global region_units
-    foreach part [lrange [split [string map {\\ {}} $name] "./"] 0 end-1] {
-        dict for {region units} $region_units {
-            foreach unit $units {
-                if {[string first $unit $part] >= 0} {
-                    return [list $region $unit]
-                }
+    set part [unit_instance_of $name]
+    if {$part eq ""} {
+        return ""
+    }
+    dict for {region units} $region_units {
+        foreach unit $units {
+            if {[string first $unit $part] >= 0} {
+                return [list $region $unit]
             }
         }
     }
