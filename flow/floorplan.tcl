@@ -2,6 +2,7 @@
 
 source flow/config.tcl
 source flow/place/scan_rules.tcl
+source flow/place/regions.tcl
 
 read_flow_lefs
 if {![file exists $netlist]} {
@@ -60,10 +61,14 @@ set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 
 # Bands along x, scaled from the plan's 197 um
-set scale [expr {$core_width / 197.0}]
+set scale [expr {$core_width / $plan_width}]
 proc band_x {plan_x} {
     global core_left scale
     return [expr {$core_left + $plan_x * $scale}]
+}
+foreach {name left right} $region_bands {
+    set band_left($name) $left
+    set band_right($name) $right
 }
 
 # Macro queries by master, numbered by the last index in the instance path
@@ -129,8 +134,8 @@ proc master_size {inst} {
 # Window array: six ping/pong pairs, three rows of two, flush with the north edge.
 # A pair faces its pins into a shared channel, the ping bank mirrored on the west.
 lassign [master_size [lindex $window_banks 0]] window_width window_height
-set array_left [band_x 22]
-set array_right [band_x 75]
+set array_left [band_x $band_left(window)]
+set array_right [band_x $band_right(window)]
 set pair_channel [expr {($array_right - $array_left - 4 * $window_width) / 2}]
 if {$pair_channel < 6.0} {
     error "window pair channel is only $pair_channel um"
@@ -148,7 +153,7 @@ set array_bottom [expr {$core_top - 3 * $window_height - 2 * $row_gap}]
 
 # Table banks: two columns of two filling the east band, pins into a central channel
 lassign [master_size [lindex $table_banks 0]] table_width table_height
-set table_left [band_x 155]
+set table_left [band_x $band_left(table)]
 set table_channel [expr {$core_right - $table_left - 2 * $table_width}]
 if {$table_channel < 7.0} {
     error "table channel is only $table_channel um"
@@ -175,22 +180,41 @@ for {set bank 0} {$bank < 4} {incr bank} {
     set y [expr {$source_bottom + (3 - $bank) * $source_height}]
     place_bank [lindex $source_banks $bank] $source_left $y R0
 }
-if {$source_left < [band_x 120] + 20.0} {
-    error "the source banks leave the SATD band only [expr {$source_left - [band_x 120]}] um"
+if {$source_left < [band_x $band_left(satd)] + 20.0} {
+    error "the source banks leave the SATD band only [expr {$source_left - [band_x $band_left(satd)]}] um"
 }
 
-# Soft blockages over the narrow gaps between macro rows
-proc soft_blockage {x1 y1 x2 y2} {
-    global block dbu
-    set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+# Soft blockages over the narrow gaps between macro rows. They are drawn
+# from the placed outlines, because place_bank has moved each bank down to
+# the M4 pitch and a gap taken from the planned y would cut into a bank.
+proc outline {insts} {
+    set boxes [lmap inst $insts {$inst getBBox}]
+    return [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+        [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+proc soft_blockage_between {lower upper x1 x2} {
+    global block
+    set y1 [lindex [outline $lower] 3]
+    set y2 [lindex [outline $upper] 1]
+    if {$y2 <= $y1} {
+        error "macro rows meet, no gap between y $y1 and $y2 DBU"
+    }
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
     $blockage setSoft
 }
-for {set row 1} {$row < 3} {incr row} {
-    set y_top [expr {$core_top - $row * $window_height - ($row - 1) * $row_gap}]
-    soft_blockage $array_left [expr {$y_top - $row_gap}] $array_right $y_top
+proc window_row {row} {
+    global window_banks
+    set pair [expr {2 * $row}]
+    return [lmap index [list $pair [expr {$pair + 1}] [expr {$pair + 6}] [expr {$pair + 7}]] {lindex $window_banks $index}]
 }
-soft_blockage $table_left [expr {$table_bottom + $table_height}] $core_right [expr {$table_top - $table_height}]
+lassign [outline $window_banks] array_x1 - array_x2 -
+for {set row 1} {$row < 3} {incr row} {
+    soft_blockage_between [window_row $row] [window_row [expr {$row - 1}]] $array_x1 $array_x2
+}
+lassign [outline $table_banks] table_x1
+soft_blockage_between [lrange $table_banks 2 3] [lrange $table_banks 0 1] $table_x1 [expr {round($core_right * $dbu)}]
 
 # Pins: data in on the west, results out on the east, clocks at the south-west corner.
 # Each group is spread evenly over its span in bit order, and place_pin snaps it to a track.
@@ -250,6 +274,41 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $halo -halo_width_y $halo
 connect_supplies
 
+# Band densities of the plan: the free row area left by macros, halos and
+# taps, and the cell area of the units planned in each band, scan flops counted
+set square [expr {double($dbu) * $dbu}]
+set boxes [region_boxes $block]
+foreach name [dict keys $boxes] {
+    set band_free($name) 0.0
+    set band_planned($name) 0.0
+}
+foreach row [$block getRows] {
+    set rect [$row getBBox]
+    dict for {name box} $boxes {
+        set area [overlap_area $box [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        set band_free($name) [expr {$band_free($name) + $area / $square}]
+    }
+}
+set unplanned 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && ![is_synchronizer $inst]} {
+        set master [$db findMaster $twin]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / $square}]
+    set unit [unit_of [$inst getName]]
+    if {$unit eq ""} {
+        set unplanned [expr {$unplanned + $area}]
+    } else {
+        set region [lindex $unit 0]
+        set band_planned($region) [expr {$band_planned($region) + $area}]
+    }
+}
+
 # Reports
 set report [open $report_dir/floorplan.txt w]
 puts $report "netlist cell area, scan flops counted, um2: [format %.1f $cell_area]"
@@ -261,6 +320,18 @@ puts $report "utilization: [format %.2f [expr {100 * ($cell_area * (1.0 + $spare
 puts $report "aspect ratio: [format %.4f [expr {$core_width / $core_height}]]"
 puts $report "window pair channel, um: [format %.2f $pair_channel]"
 puts $report "table channel, um: [format %.2f $table_channel]"
+puts $report ""
+puts $report "Bands on the plan's $plan_width um, scaled by [format %.5f $scale] to the core. The planned cells"
+puts $report "of a band must fit in [expr {round(100 * $region_density_limit)}]% of its free row area, so the band needs"
+puts $report "at least planned / [format %.2f $region_density_limit] of free area. Cells without a unit: [format %.1f $unplanned] um2."
+puts $report [format "%-8s %9s %15s %10s %11s %8s %10s" band plan_x core_x_um free_um2 planned_um2 planned needed_um2]
+foreach {name left right} $region_bands {
+    set box [dict get $boxes $name]
+    puts $report [format "%-8s %9s %15s %10.1f %11.1f %7.1f%% %10.1f" $name $left-$right \
+        [format %.1f-%.1f [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 2] / double($dbu)}]] \
+        $band_free($name) $band_planned($name) [expr {100 * $band_planned($name) / $band_free($name)}] \
+        [expr {$band_planned($name) / $region_density_limit}]]
+}
 puts $report ""
 puts $report [format "%-50s %-18s %10s %10s %s" instance master x y orientation]
 foreach inst [concat $window_banks $source_banks $table_banks] {

@@ -35,9 +35,17 @@ proc path_summary {check} {
     if {[llength $points] < 2} {
         error "path to [dict get $check endpoint] has [llength $points] points"
     }
+    # Launch time at the start point's clock pin. The JSON lists the clock
+    # pins' propagated arrivals even for an ideal clock, so an ideal clock
+    # launches at its source, as in the text report.
     set launch 0.0
-    if {[dict exists $check source_clock_path]} {
-        set launch [dict get [lindex [dict get $check source_clock_path] end] arrival]
+    if {[dict exists $check source_clock_path] && [llength [dict get $check source_clock_path]] > 0} {
+        set clock_path [dict get $check source_clock_path]
+        set launch [dict get [lindex $clock_path 0] arrival]
+        set clock [get_clocks -quiet [dict get $check source_clock]]
+        if {[llength $clock] == 1 && [get_property $clock is_propagated]} {
+            set launch [dict get [lindex $clock_path end] arrival]
+        }
     }
     set stages 0
     set buffers 0
@@ -82,7 +90,7 @@ proc path_summary {check} {
     return [dict create slack [dict get $check slack] startpoint [dict get $check startpoint] \
         endpoint [dict get $check endpoint] stages $stages buffers $buffers start_delay $start_delay \
         cell_total $cell_total wire_total $wire_total worst_cell $worst_cell worst_wire $worst_wire \
-        arrival [dict get $check data_arrival_time] required [dict get $check required_time]]
+        arrival [expr {[dict get $check data_arrival_time] - $launch}] required [dict get $check required_time]]
 }
 
 proc ps {seconds} {
@@ -145,7 +153,9 @@ proc write_path_report {path corner count} {
             lassign [dict get $item worst_wire] wire_delay wire_net wire_pin wire_distance
             set distance [expr {$wire_distance eq "" ? "" : [format " over %.1f um" $wire_distance]}]
             puts $file "  slack [ps [dict get $item slack]]  [dict get $item startpoint] -> [dict get $item endpoint]"
-            puts $file "    stages [dict get $item stages] ([dict get $item buffers] buffers or inverters), start [ps [dict get $item start_delay]], cells [ps [dict get $item cell_total]], wires [ps [dict get $item wire_total]]"
+            set sum [expr {[dict get $item cell_total] + [dict get $item wire_total]}]
+            set consistent [expr {[dict get $item start_delay] >= 0 && abs($sum - [dict get $item arrival]) < 1e-13 ? "" : ", NOT ADDING UP"}]
+            puts $file "    stages [dict get $item stages] ([dict get $item buffers] buffers or inverters), arrival [ps [dict get $item arrival]] = start [ps [dict get $item start_delay]] + other cells [ps [expr {[dict get $item cell_total] - [dict get $item start_delay]}]] + wires [ps [dict get $item wire_total]]$consistent"
             puts $file "    largest cell [ps $cell_delay] $cell_master $cell_inst"
             puts $file "    largest wire [ps $wire_delay] $wire_net to $wire_pin$distance"
         }

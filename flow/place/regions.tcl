@@ -2,11 +2,11 @@
 
 set plan_width 197.0
 set region_bands {
-    input    0    22
-    window   22   75
-    filter   75  120
-    satd     120 155
-    table    155 197
+    input    0    14
+    window   14   67
+    filter   67  127
+    satd     127 160
+    table    160 197
 }
 set region_units {
     input  {command_queue window_write source_buffer ring_node ring_cdc reset_sync sync_cell}

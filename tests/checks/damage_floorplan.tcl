@@ -36,7 +36,8 @@ set intruder [lindex $cells 0]
 $intruder setLocation [expr {[[$bank getBBox] xMin] - $dbu / 2}] [[$bank getBBox] yMin]
 
 # Cells from elsewhere stacked over the input band until it holds 80% of its core area
-set band_right [expr {[$core xMin] + round(22.0 / 197.0 * [$core dx])}]
+source flow/place/regions.tcl
+set band_right [lindex [dict get [region_boxes $block] input] 2]
 set band_area [expr {double($band_right - [$core xMin]) * [$core dy]}]
 set added 0.0
 set y [$core yMin]
