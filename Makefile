@@ -19,7 +19,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 FLOW_COMMON := flow/config.tcl $(filter-out flow/synth/% flow/checks/%,$(wildcard flow/*/*.tcl)) $(CONSTRAINTS)
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: all synth floorplan scan pdn gpl place check check-negative early function bench ci ci-steps clean FORCE
+.PHONY: all synth floorplan scan pdn gpl place check check-negative early model cases function bench ci ci-steps clean FORCE
 
 all: place check
 
@@ -121,7 +121,7 @@ $(BUILD)/checks/%.ok: $(STAMPS)/check-%.sha256
 # on damaged copies of the placed database and on faulty constraints.
 NEGATIVE := $(BUILD)/negative
 EXPECT := tests/checks/expect
-NEGATIVES := constraints-names constraints-endpoints constraints-unread macros supplies floorplan chains \
+NEGATIVES := cases constraints-names constraints-endpoints constraints-unread macros supplies floorplan chains \
     chains-stitched
 # $(call damage,SCRIPT,NAME,VARIABLES): a damaged copy of the placed database
 define damage
@@ -132,6 +132,13 @@ endef
 
 .PHONY: $(addprefix check-,$(CHECKS)) $(addprefix negative-,$(NEGATIVES))
 check-negative: $(addprefix negative-,$(NEGATIVES))
+
+# A copy of the committed cases with one word more
+negative-cases:
+	@rm -rf $(NEGATIVE)/cases && mkdir -p $(NEGATIVE) && cp -r tests/cases $(NEGATIVE)/cases
+	echo 0 >> $(NEGATIVE)/cases/stream.hex
+	$(EXPECT) fail $(NEGATIVE)/$@.log "Files $(BUILD)/cases/stream.hex and $(NEGATIVE)/cases/stream.hex differ" -- \
+	    $(MAKE) --no-print-directory cases CASES=$(NEGATIVE)/cases
 
 negative-constraints-names: $(BUILD)/5_place.odb
 	$(EXPECT) fail $(NEGATIVE)/$@.log "FAIL names: 1 names match nothing" "port 'cmd_parity' not found" -- \
@@ -190,10 +197,20 @@ early: $(BUILD)/5_place.odb
 	    print("early verdict", report["verdict"], "with checks not passed:", bad or "none"); \
 	    sys.exit(report["verdict"] != "PARTIAL" or bool(bad))' $(BUILD)/signoff_early/report.json
 
+# Reference model tests, and the committed cases against a fresh generation
+model:
+	python3 -m pytest -q model/test_model.py
+
+CASES ?= tests/cases
+cases:
+	@rm -rf $(BUILD)/cases
+	python3 model/make_cases.py --out $(BUILD)/cases
+	diff -r -q $(BUILD)/cases $(CASES)
+
 # Mutants stay in although they may fail: the verdict must be PARTIAL or OPEN
 function:
 	@mkdir -p $(LOGS)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function \
 	    2>&1 | tee $(LOGS)/signoff_function.log
 	@tail -n 1 $(LOGS)/signoff_function.log | grep -q -E '^SIGNOFF (PARTIAL|OPEN) '
 
@@ -209,7 +226,7 @@ CI_JOBS ?= 4
 CI_RESULTS := $(CI_BUILD)/results
 CI_FLOW := synth floorplan scan pdn gpl place
 CI_AFTER := $(addprefix check-,$(CHECKS)) early $(addprefix negative-,$(NEGATIVES))
-CI_STEPS := function $(CI_FLOW) $(CI_AFTER)
+CI_STEPS := model cases function $(CI_FLOW) $(CI_AFTER)
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -224,6 +241,8 @@ ci-step-%:
 ci:
 	@mkdir -p $(CI_BUILD)
 	@rm -f $(CI_RESULTS)
+	@$(MAKE) --no-print-directory ci-step-model
+	@$(MAKE) --no-print-directory ci-step-cases
 	@if [ -n "$(CI_SERIAL)" ]; then \
 	    $(MAKE) --no-print-directory ci-step-function > $(CI_BUILD)/function.out 2>&1; \
 	fi; \
