@@ -111,7 +111,7 @@ Budgets
      - The SATD band was packed to 71% while the outer bands were nearly empty.
      - medium
      - Bands rebalanced, and no region may exceed 65% before the tree.
-     - The region densities of the placed design in ``runs/``.
+     - The floorplan check in CI, which fails on a band over 65% placed or planned. It failed on the first netlist (filter band 76% planned, P4) and passes at ``runs/place_3.rst``.
    * - B5
      - The compare sits up to 150 um from the bank array, and SDFH's 70 ps clock-to-output and 30 ps setup leave about 690 ps for logic.
      - low
@@ -168,3 +168,28 @@ Found while building
      - high
      - The plan's table and floorplan are corrected to the measured count. The core is sized from the netlist at 52% (222 x 148 um). ``FILTER_COLUMNS`` stays 8, because 4 gives 71,385 cells and misses the 1,700-cycle target.
      - ``runs/first_synthesis.rst``.
+   * - P2
+     - The design as Yosys reads it failed every bench run (costs of 0 in the result), while the RTL and the synthesized netlist passed. The result record was written through an indexed part-select on the precision, which Yosys writes as a shift with a negative base, and Verilator reads that as zeros. Mutant analysis could not start.
+     - medium
+     - ``result_out`` writes each precision's field under its own decoded enable.
+     - Mutant analysis, whose first step runs the bench on the design as Yosys reads it.
+   * - P3
+     - Eight window banks overlapped their own soft placement blockages by 8 to 40 nm. The floorplan rounded each bank's y to the 48 nm M4 pitch but drew the blockages from the unrounded position.
+     - low
+     - The blockages are drawn between the banks' placed outlines.
+     - The macro check in CI, at ``runs/place_3.rst``.
+   * - P4
+     - The filter band's units needed 76% of its free area, over the 65% ceiling of B4, and spilled into the neighbouring bands, while the window band was 7% planned.
+     - medium
+     - Band edges re-derived from the netlist's unit areas. The filter band is widened west over the window array's east side and the table band narrowed, and every band is at most 58% planned.
+     - The floorplan check in CI, at ``runs/place_3.rst``.
+   * - P5
+     - Nearly every register group missed setup by 100 to 150 ps after synthesis, including plain four-operand adders mapped as ripple chains. ABC was given the whole period as its delay target, while uncertainty, setup, clock to output and the 5% derate take about 140 ps of it, and ABC slows every path to its target to save area.
+     - high
+     - ABC's target is the usable part of the period, 700 ps.
+     - ``runs/place_4.rst``.
+   * - P6
+     - Three mutants survive the bench: the reset value of ``data_pending`` in ``source_buffer`` (line 112), the write clock of window bank 5 inverted, and ``rate_space`` of ``rate_estimate`` stuck at 1. By reading the RTL, the first two cannot change any port, because every spurious source row is reloaded before use and every bank write input comes from a rising-edge register with no read of the same word at that edge. The third needs the rate queue to fill, and whether it ever does was not measured.
+     - low
+     - None yet. Each survivor still needs a test, or a proof that it cannot be seen.
+     - Mutant analysis in CI, which passes with these three survivors. The arguments above are not proven.

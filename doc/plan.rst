@@ -240,43 +240,67 @@ swapped for SDFH cells after the floorplan. There are 16 chains: 0 to 14 on
 Floorplan
 ---------
 
-The core is sized from the scan netlist. The first synthesis gives
-10,843 um2 of standard cells once the flops are scan flops, and spares add
-2% of that (217 um2). The 20 macros cover 6,027 um2 (twelve window banks of
-8.36 x 28.0 um, four source banks of 6.08 x 16.8 um and four table banks of
-16.72 x 42.0 um). At 52% utilization this needs 32,860 um2, which at 1.5:1
-is a core of 222.0 x 148.0 um, long side east-west. The die adds a margin
-of 2.16 um on each side, so it is 226.4 x 152.3 um. The hold buffers, the
+The core is sized from the scan netlist, so it follows each synthesis. At
+commit 4b2adc8 the netlist has 10,779 um2 of standard cells once the flops
+are scan flops, and spares add 2% of that (216 um2). The 20 macros cover
+6,027 um2 (twelve window banks of 8.36 x 28.0 um, four source banks of
+6.08 x 16.8 um and four table banks of 16.72 x 42.0 um). At 52% utilization
+this needs 32,733 um2, which at 1.5:1 on the row and track grid is a core
+of 221.2 x 148.0 um (1.495:1), long side east-west. The die adds a margin
+of 2.16 um on each side, so it is 225.5 x 152.3 um. The hold buffers, the
 tree and the repair buffers are not in the 52% and come out of the free
 area.
 
-Data flows from west to east, and the regions follow it. The plan's band
-edges were drawn for a core 197 um wide, so the floorplan script scales
-them by 1.127.
+Data flows from west to east, and the regions follow it. The band edges
+are drawn on a plan 197 um wide, which the floorplan script scales by 1.123
+to the core. Each band must hold its units' cells in at most 65% of its free
+row area, so a band needs at least its planned cell area divided by 0.65.
+The first placement put the filters' 5,620 um2 into 7,378 um2 of free area
+(76%), so the filter band was widened west over the window array's empty
+east side, and the table band was narrowed. The figures below are those of
+the netlist at commit 4b2adc8 (``runs/place_3.rst``), in die coordinates.
 
 .. list-table::
    :header-rows: 1
 
-   * - x (um)
+   * - plan (um)
+     - die x (um)
+     - free (um2)
+     - planned (um2)
      - region
-   * - 0 to 24.8
+   * - 0 to 14
+     - 2.2 to 17.9
+     - 2,228
+     - 872 (39%)
      - input band with the command queue, window packer and source pipeline; ring node and reset synchronizers in the south-west corner
-   * - 24.8 to 84.5
+   * - 14 to 67
+     - 17.9 to 77.4
+     - 5,396
+     - 376 (7%)
      - window bank array, ``search_control`` south of it
-   * - 84.5 to 135.3
+   * - 67 to 127
+     - 77.4 to 144.8
+     - 9,866
+     - 5,759 (58%)
      - read alignment on the array's east side, the 8-tap set (north), the 6-tap set (south) and the shared history between them
-   * - 135.3 to 174.7
+   * - 127 to 160
+     - 144.8 to 181.8
+     - 4,959
+     - 2,721 (55%)
      - residual and SATD, with the four source banks in a column on its east side facing west
-   * - 174.7 to 222.0
+   * - 160 to 197
+     - 181.8 to 223.3
+     - 2,977
+     - 1,043 (35%)
      - the four table banks, ``rate_estimate`` and ``cost_compare`` north of them, ``result_out`` south
 
 The window array is six ping/pong pairs in three rows of two, flush with
 the north edge. In each pair the ping bank is mirrored (MY) and the pong
-bank is not (R0), so both face their pins into a shared channel of 13.1 um,
+bank is not (R0), so both face their pins into a shared channel of 13.0 um,
 which holds the write and address registers and the hold buffers of both.
 The rows are 4.32 um apart. The table banks stand in two columns of two,
-the west ones mirrored, with a central channel of 13.9 um for the table
-logic. Macros block M1 to M4, so their channels carry the pin escape, and
+the west ones mirrored, with a central channel of 8.1 um for the table
+logic (the floorplan script stops below 7.0 um). Macros block M1 to M4, so their channels carry the pin escape, and
 M5 to M7 run over them. Soft blockages keep the placer out of the narrow
 gaps between macro rows, where the logic would have no routing.
 

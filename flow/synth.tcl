@@ -75,7 +75,12 @@ set constraints_file [open $abc_constraints w]
 puts $constraints_file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints_file "set_load 3.9"
 close $constraints_file
-set period_ps 841.75
+# ABC's delay target is the part of the 841.75 ps period that logic may use.
+# ABC knows nothing of the 25 ps uncertainty, about 28 ps of scan-flop setup,
+# about 56 ps of clock to output and the 5% derate, and it trades every path
+# above its target for area, so a target of the whole period left most
+# register groups 100 to 150 ps short: (841.75 - 25 - 28 - 56) / 1.05 = 698.
+set period_ps 700
 
 # Elaboration with the hierarchy kept
 read_slang --threads $threads --keep-hierarchy --top $top -G FILTER_COLUMNS=$filter_columns {*}$design_files

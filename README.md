@@ -15,31 +15,47 @@ floorplan). `doc/integration.rst` says what the chip top must provide, and
 `doc/design_review.rst` keeps the review findings with the test or run that
 covers each.
 
+![placed layout](runs/place_4.png)
+
+The picture is the placed design of run place-4: twelve window banks in
+the north-west, the four source banks and four table banks in the east, and
+the filters and SATD between them.
+
 ## Targets and results
 
-Figures come from the runs in `runs/`. The design is not signed off.
+Figures come from the runs in `runs/`. The design is not signed off. The
+level is flat, so sign-off's timing will be the flat timing.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput, cycles between results | at most 1,700 | 1,388 | bench `test=workload` | 6a82f56 |
-| instances | about 50,000 (estimate), ceiling 100,000 | 80,325 cells synthesized, before hold buffers, tree and spares | `runs/first_synthesis.rst` | 452eb2c |
-| starting utilization, spares included | 52% | 52.01% (core 222.0 x 148.0 um) | floorplan | 6a82f56 |
-| outline | 1.5:1, long side east-west | 1.5007 | floorplan | 6a82f56 |
-| core clock at SS | 841.75 ps | placement in progress | | |
-| SLVT share | at most 25% of cells | 0% (LVT only so far) | synthesis | 452eb2c |
+| throughput, cycles between results | at most 1,700 | 1,391 | bench `test=workload` | ce43e7f |
+| instances | about 50,000 (estimate), ceiling 100,000 | 76,267 cells placed, before hold buffers, tree and spares | `runs/place_4.rst` | place-4 |
+| starting utilization, spares included | 52% | 52.01% (core 221.2 x 148.0 um) | `runs/place_3.rst` | 4b2adc8 |
+| outline | 1.5:1, long side east-west | 1.495 | `runs/place_3.rst` | 4b2adc8 |
+| region density before the tree | at most 65% | at most 56.9% | `runs/place_4.rst` | place-4 |
+| core clock at SS, placed | WNS at least -42 ps | -155 ps (TNS -233 ns) | `runs/place_4.rst` | place-4 |
+| SLVT share | at most 25% of cells | 17.8% | `runs/place_4.rst` | place-4 |
+| mutants | sign-off's bar | pass, 3 survivors | `doc/design_review.rst` P6 | ce43e7f |
+| coverage | 90% lines and branches | pass | sign-off coverage | ce43e7f |
 | insertion delay, skew | 350 ps, 80 ps | not built yet | | |
 | static IR drop | 3% per rail | not run yet | | |
 | hold at FF, DRC, LVS | met | not run yet | | |
 
+Run place-4 is the commit that adds `runs/place_4.rst`.
+
 ## What is closed and what is open
 
 Closed: the RTL of every unit, the reference model and the testbench, whose
-nine runs pass on the RTL and on the synthesized netlist. Synthesis, the
-floorplan, the scan swap and the power grid run from make.
+ten runs pass on the RTL and on the synthesized netlist, with coverage and
+mutant analysis passing. Synthesis, the floorplan with its band densities,
+the scan swap, the power grid and placement run from make, and CI holds the
+placed design to the floorplan, macro, supply and constraint checks.
 
-Open: placed timing at SS, mutant analysis, and everything from the clock
-tree on (scan stitching, spares, routing, GDS, the full sign-off in both
-modes). `signoff/pending` lists each open sign-off item with its figure.
+Open: placed timing at SS misses its -42 ps target by 113 ps, and the
+remaining paths need RTL pipelining (`runs/place_4.rst`). Three mutants
+survive without a killing test. Everything from the clock tree on is not
+built yet (scan stitching, spares, routing, GDS, the full sign-off in both
+modes). `signoff/pending` lists each open sign-off item.
 
 ## Tools
 
@@ -53,7 +69,7 @@ off.
 
     make synth          # netlist, build/amaryllis/synth.v
     make place          # floorplan, scan swap, power grid, placement
-    make ci             # the test command: bench, mutants, flow to placement, checks
+    make ci             # the test command: model, bench, coverage, mutants, flow to placement, checks
 
 `make` keeps every stage's checkpoint under `build/amaryllis/` and reruns a
 stage only when the content of its inputs changes. Runs pin their thread
