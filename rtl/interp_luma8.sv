@@ -3,10 +3,11 @@
 // Each segment cycle filters FILTER_COLUMNS columns of one window row
 // horizontally, hands the result to filter_history and, in the same cycle
 // that the row is available, filters it vertically with the seven rows kept
-// there. Each direction takes two stages: a carry-save tree of the shifted
-// terms, then one carry-propagate add. Phase 3 uses the phase 1 taps on
-// mirrored samples and a zero phase is a single tap of 64, so every
-// candidate takes the same four stages, as in the 6-tap set.
+// there. The segment and its decoded phase are registered on entry. Each
+// direction then takes two stages: the first carry-save levels of the shifted
+// terms, then the last two levels and one carry-propagate add. Phase 3 uses
+// the phase 1 taps on mirrored samples and a zero phase is a single tap of
+// 64, so every candidate takes the same five stages, as in the 6-tap set.
 
 module interp_luma8 #(
     parameter int FILTER_COLUMNS = 8
@@ -37,6 +38,13 @@ module interp_luma8 #(
     localparam int H_LEVELS = levels(H_TERMS + 1);
     localparam int V_LEVELS = levels(V_TERMS + 1);
 
+    // Both trees are cut by a register after this many carry-save levels,
+    // leaving two levels for the cycle of the carry-propagate add.
+    localparam int H_SPLIT = H_LEVELS - 2;
+    localparam int V_SPLIT = V_LEVELS - 2;
+    localparam int H_CUT = operands(H_TERMS + 1, H_SPLIT);
+    localparam int V_CUT = operands(V_TERMS + 1, V_SPLIT);
+
     // terms entered with a minus sign, the same in both directions
     localparam logic [V_TERMS-1:0] SUBTRACTED = 17'b0_1011_1000_1001_1101;
 
@@ -48,6 +56,7 @@ module interp_luma8 #(
 
     // stage valids
     logic segment_taken;
+    logic entry_valid;
     logic h_sum_valid;
     logic v_sum_valid;
 
@@ -55,11 +64,13 @@ module interp_luma8 #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            entry_valid <= 1'b0;
             h_sum_valid <= 1'b0;
             h_valid <= 1'b0;
             v_sum_valid <= 1'b0;
         end else begin
-            h_sum_valid <= segment_taken;
+            entry_valid <= segment_taken;
+            h_sum_valid <= entry_valid;
             h_valid <= h_sum_valid;
             v_sum_valid <= h_valid;
         end
@@ -69,7 +80,7 @@ module interp_luma8 #(
     logic gate_enable;
     logic gated_clk;
 
-    assign gate_enable = segment_taken || h_sum_valid || h_valid || v_sum_valid || rst;
+    assign gate_enable = segment_taken || entry_valid || h_sum_valid || h_valid || v_sum_valid || rst;
 
     clock_gate u_clock_gate (
         .clk       (clk),
@@ -78,45 +89,59 @@ module interp_luma8 #(
         .gated_clk (gated_clk)
     );
 
-    // phase pipeline
-    logic [1:0] phase_y_h1;
-    logic [1:0] phase_y_h2;
+    // entry register, columns of this part, which window_read has shifted to
+    // sample 0
+    logic [WINDOW*10-1:0] window;
+    logic [1:0]           phase_y_h0;
+    logic [1:0]           phase_y_h1;
 
     always_ff @(posedge gated_clk) begin
-        phase_y_h1 <= seg_phase_y;
-        phase_y_h2 <= phase_y_h1;
+        window <= seg_luma8[WINDOW*10-1:0];
+        phase_y_h0 <= seg_phase_y;
+        phase_y_h1 <= phase_y_h0;
     end
 
-    // columns of this part, which window_read has shifted to sample 0
-    logic [WINDOW*10-1:0] window;
-
-    assign window = seg_luma8[WINDOW*10-1:0];
-
     for (genvar column = 0; column < FILTER_COLUMNS; column++) begin : g_column
+
+        // Every column keeps its own copy of the decoded phases, so no phase
+        // register drives the term selects of all columns. The keep
+        // attribute stops synthesis from merging the copies again.
+        logic h_mirror;
+        logic h_quarter;
+        logic h_half;
+        logic h_filter;
+        logic v_mirror;
+        logic v_quarter;
+        logic v_half;
+        logic v_filter;
+
+        (* keep *)
+        always_ff @(posedge gated_clk) begin
+            h_mirror <= (seg_phase_x == 2'd3);
+            h_quarter <= seg_phase_x[0];
+            h_half <= (seg_phase_x == 2'd2);
+            h_filter <= (seg_phase_x != 2'd0);
+            v_mirror <= (phase_y_h1 == 2'd3);
+            v_quarter <= phase_y_h1[0];
+            v_half <= (phase_y_h1 == 2'd2);
+            v_filter <= (phase_y_h1 != 2'd0);
+        end
 
         // horizontal taps, mirrored for phase 3
         logic signed [17:0] h_tap [8];
 
         for (genvar t = 0; t < 8; t++) begin : g_h_tap
-            assign h_tap[t] = (seg_phase_x == 2'd3) ? {8'd0, window[(column+7-t)*10 +: 10]}
-                                                    : {8'd0, window[(column+t)*10 +: 10]};
+            assign h_tap[t] = h_mirror ? {8'd0, window[(column+7-t)*10 +: 10]}
+                                       : {8'd0, window[(column+t)*10 +: 10]};
         end
 
         // Each coefficient is split into shifted terms that the phase
         // switches on or off, so the three filters share one adder tree.
         // Subtracted terms enter inverted, and the constant operand adds
         // back one for each of them.
-        logic               h_quarter;
-        logic               h_half;
-        logic               h_filter;
         logic [17:0]        h_raw [H_TERMS];
         logic [17:0]        h_operand [H_TERMS+1];
-        logic [17:0]        h_sum_q;
-        logic [17:0]        h_carry_q;
-
-        assign h_quarter = seg_phase_x[0];
-        assign h_half = (seg_phase_x == 2'd2);
-        assign h_filter = h_quarter || h_half;
+        logic [17:0]        h_cut_q [H_CUT];
 
         assign h_raw[0] = pick(h_filter, h_tap[0]);
         assign h_raw[1] = pick(h_filter, h_tap[1] << 2);
@@ -141,7 +166,7 @@ module interp_luma8 #(
 
         assign h_operand[H_TERMS] = 18'(ones(SUBTRACTED[H_TERMS-1:0]));
 
-        // carry-save tree
+        // carry-save tree, registered after level H_SPLIT
         for (genvar level = 0; level <= H_LEVELS; level++) begin : g_h_tree
             localparam int COUNT = operands(H_TERMS + 1, level);
 
@@ -152,32 +177,43 @@ module interp_luma8 #(
             end else begin : g_node
                 localparam int ABOVE = operands(H_TERMS + 1, level - 1);
 
+                logic [17:0] above [ABOVE];
+
+                if (level == H_SPLIT + 1) begin : g_cut
+                    assign above = h_cut_q;
+                end else begin : g_chain
+                    assign above = g_h_tree[level-1].operand;
+                end
+
                 for (genvar group = 0; group < ABOVE / 3; group++) begin : g_group
                     logic [17:0] a;
                     logic [17:0] b;
                     logic [17:0] c;
 
-                    assign a = g_h_tree[level-1].operand[3*group];
-                    assign b = g_h_tree[level-1].operand[3*group+1];
-                    assign c = g_h_tree[level-1].operand[3*group+2];
+                    assign a = above[3*group];
+                    assign b = above[3*group+1];
+                    assign c = above[3*group+2];
                     assign operand[2*group] = a ^ b ^ c;
                     assign operand[2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
                 end
 
                 for (genvar rest = 0; rest < ABOVE % 3; rest++) begin : g_rest
-                    assign operand[2*(ABOVE/3)+rest] = g_h_tree[level-1].operand[3*(ABOVE/3)+rest];
+                    assign operand[2*(ABOVE/3)+rest] = above[3*(ABOVE/3)+rest];
                 end
             end
         end
 
         always_ff @(posedge gated_clk) begin
-            h_sum_q <= g_h_tree[H_LEVELS].operand[0];
-            h_carry_q <= g_h_tree[H_LEVELS].operand[1];
+            h_cut_q <= g_h_tree[H_SPLIT].operand;
         end
 
         // horizontal result
+        logic [17:0] h_sum;
+
+        assign h_sum = g_h_tree[H_LEVELS].operand[0] + g_h_tree[H_LEVELS].operand[1];
+
         always_ff @(posedge gated_clk) begin
-            h_data[column*16 +: 16] <= 16'(signed'(h_sum_q + h_carry_q) >>> 2);
+            h_data[column*16 +: 16] <= 16'(signed'(h_sum) >>> 2);
         end
 
         // vertical taps, oldest row first, mirrored for phase 3
@@ -191,21 +227,13 @@ module interp_luma8 #(
         assign v_row[7] = 22'(signed'(h_data[column*16 +: 16]));
 
         for (genvar t = 0; t < 8; t++) begin : g_v_tap
-            assign v_tap[t] = (phase_y_h2 == 2'd3) ? v_row[7-t] : v_row[t];
+            assign v_tap[t] = v_mirror ? v_row[7-t] : v_row[t];
         end
 
         // vertical terms, split like the horizontal ones
-        logic               v_quarter;
-        logic               v_half;
-        logic               v_filter;
         logic [21:0]        v_raw [V_TERMS];
         logic [21:0]        v_operand [V_TERMS+1];
-        logic [21:0]        v_sum_q;
-        logic [21:0]        v_carry_q;
-
-        assign v_quarter = phase_y_h2[0];
-        assign v_half = (phase_y_h2 == 2'd2);
-        assign v_filter = v_quarter || v_half;
+        logic [21:0]        v_cut_q [V_CUT];
 
         assign v_raw[0] = pick_wide(v_filter, v_tap[0]);
         assign v_raw[1] = pick_wide(v_filter, v_tap[1] << 2);
@@ -235,7 +263,7 @@ module interp_luma8 #(
         // the constant, because (S >> 6) + 8 equals (S + 512) >> 6.
         assign v_operand[V_TERMS] = 22'(ones(SUBTRACTED) + 512);
 
-        // carry-save tree
+        // carry-save tree, registered after level V_SPLIT
         for (genvar level = 0; level <= V_LEVELS; level++) begin : g_v_tree
             localparam int COUNT = operands(V_TERMS + 1, level);
 
@@ -246,33 +274,42 @@ module interp_luma8 #(
             end else begin : g_node
                 localparam int ABOVE = operands(V_TERMS + 1, level - 1);
 
+                logic [21:0] above [ABOVE];
+
+                if (level == V_SPLIT + 1) begin : g_cut
+                    assign above = v_cut_q;
+                end else begin : g_chain
+                    assign above = g_v_tree[level-1].operand;
+                end
+
                 for (genvar group = 0; group < ABOVE / 3; group++) begin : g_group
                     logic [21:0] a;
                     logic [21:0] b;
                     logic [21:0] c;
 
-                    assign a = g_v_tree[level-1].operand[3*group];
-                    assign b = g_v_tree[level-1].operand[3*group+1];
-                    assign c = g_v_tree[level-1].operand[3*group+2];
+                    assign a = above[3*group];
+                    assign b = above[3*group+1];
+                    assign c = above[3*group+2];
                     assign operand[2*group] = a ^ b ^ c;
                     assign operand[2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
                 end
 
                 for (genvar rest = 0; rest < ABOVE % 3; rest++) begin : g_rest
-                    assign operand[2*(ABOVE/3)+rest] = g_v_tree[level-1].operand[3*(ABOVE/3)+rest];
+                    assign operand[2*(ABOVE/3)+rest] = above[3*(ABOVE/3)+rest];
                 end
             end
         end
 
         always_ff @(posedge gated_clk) begin
-            v_sum_q <= g_v_tree[V_LEVELS].operand[0];
-            v_carry_q <= g_v_tree[V_LEVELS].operand[1];
+            v_cut_q <= g_v_tree[V_SPLIT].operand;
         end
 
         // prediction, clipped to 10 bits
+        logic [21:0]        v_sum;
         logic signed [11:0] v_scaled;
 
-        assign v_scaled = 12'(signed'(v_sum_q + v_carry_q) >>> 10);
+        assign v_sum = g_v_tree[V_LEVELS].operand[0] + g_v_tree[V_LEVELS].operand[1];
+        assign v_scaled = 12'(signed'(v_sum) >>> 10);
 
         always_ff @(posedge gated_clk) begin
             if (v_scaled[11]) begin

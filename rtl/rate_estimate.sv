@@ -65,10 +65,12 @@ module rate_estimate (
 
     logic [1:0]         precision;
     logic               candidate_valid;
+    logic               rounded_valid;
     logic               difference_valid;
     logic               code_valid;
     logic               length_valid;
     logic               rate_valid;
+    logic [3:0][13:0]   rounded;
     logic [3:0][14:0]   difference;
     logic [3:0][4:0]    code_length;
     logic [5:0]         length;
@@ -79,10 +81,13 @@ module rate_estimate (
     logic signed [12:0] vector_y;
     logic signed [13:0] scaled_x;
     logic signed [13:0] scaled_y;
+    logic signed [13:0] scaled_x_q;
+    logic signed [13:0] scaled_y_q;
 
     clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (cand_push | (queue_count != 2'd0) | candidate_valid | difference_valid | code_valid | length_valid | satd_valid | block_done | rst),
+        .enable    (cand_push | (queue_count != 2'd0) | candidate_valid | rounded_valid | difference_valid | code_valid
+                    | length_valid | satd_valid | block_done | rst),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
     );
@@ -92,8 +97,8 @@ module rate_estimate (
     assign rate_space = queue_count != 2'd2;
 
     assign load_context = ~back_active & (head_seq == 6'd0);
-    assign take = (queue_count != 2'd0) & ~candidate_valid & ~difference_valid & ~code_valid & ~length_valid & ~rate_valid
-                & (load_context | (back_active & (head_parity == back_parity)));
+    assign take = (queue_count != 2'd0) & ~candidate_valid & ~rounded_valid & ~difference_valid & ~code_valid
+                & ~length_valid & ~rate_valid & (load_context | (back_active & (head_parity == back_parity)));
 
     always_ff @(posedge gated_clk) begin
         if (cand_push) begin
@@ -194,13 +199,15 @@ module rate_estimate (
     always_ff @(posedge gated_clk) begin
         if (rst) begin
             candidate_valid <= 1'b0;
+            rounded_valid <= 1'b0;
             difference_valid <= 1'b0;
             code_valid <= 1'b0;
             length_valid <= 1'b0;
             rate_valid <= 1'b0;
         end else begin
             candidate_valid <= take;
-            difference_valid <= candidate_valid;
+            rounded_valid <= candidate_valid;
+            difference_valid <= rounded_valid;
             code_valid <= difference_valid;
             length_valid <= code_valid;
             if (length_valid) begin
@@ -211,13 +218,26 @@ module rate_estimate (
         end
     end
 
-    // differences to both predictors
+    // rounded predictors and the scaled candidate, a cycle ahead of the
+    // differences
     always_ff @(posedge gated_clk) begin
         if (candidate_valid) begin
-            difference[0] <= 15'(scaled_x) - 15'(round_predictor(back_predictor_a[13:0], precision));
-            difference[1] <= 15'(scaled_y) - 15'(round_predictor(back_predictor_a[27:14], precision));
-            difference[2] <= 15'(scaled_x) - 15'(round_predictor(back_predictor_b[13:0], precision));
-            difference[3] <= 15'(scaled_y) - 15'(round_predictor(back_predictor_b[27:14], precision));
+            rounded[0] <= round_predictor(back_predictor_a[13:0], precision);
+            rounded[1] <= round_predictor(back_predictor_a[27:14], precision);
+            rounded[2] <= round_predictor(back_predictor_b[13:0], precision);
+            rounded[3] <= round_predictor(back_predictor_b[27:14], precision);
+            scaled_x_q <= scaled_x;
+            scaled_y_q <= scaled_y;
+        end
+    end
+
+    // differences to both predictors
+    always_ff @(posedge gated_clk) begin
+        if (rounded_valid) begin
+            difference[0] <= 15'(scaled_x_q) - 15'(signed'(rounded[0]));
+            difference[1] <= 15'(scaled_y_q) - 15'(signed'(rounded[1]));
+            difference[2] <= 15'(scaled_x_q) - 15'(signed'(rounded[2]));
+            difference[3] <= 15'(scaled_y_q) - 15'(signed'(rounded[3]));
         end
     end
 
