@@ -80,7 +80,10 @@ close $constraints_file
 # about 56 ps of clock to output and the 5% derate, and it trades every path
 # above its target for area, so a target of the whole period left most
 # register groups 100 to 150 ps short: (841.75 - 25 - 28 - 56) / 1.05 = 698.
-set period_ps 700
+# Placement then adds wire, 15 to 35 ps on the worst groups, and the scan
+# links' load, and at 700 ps six groups were left 44 to 49 ps short with
+# 8% SLVT, so about 60 ps of that is kept back for them.
+set period_ps 640
 
 # Elaboration with the hierarchy kept
 read_slang --threads $threads --keep-hierarchy --top $top -G FILTER_COLUMNS=$filter_columns {*}$design_files
