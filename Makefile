@@ -266,3 +266,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Stages after placement, the project's own sign-off scripts and make signoff
+include $(sort $(wildcard flow/make/*.mk))
