@@ -1,4 +1,4 @@
-include = "signoff/amaryllis.limits.toml"
+include = ["signoff/amaryllis.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,53 @@
+# Sign-off of the routed level: the command in full, then the project's own scripts
+
+OWN_CHECKS := spares scan_chains clock_tree reset_x reset_x-netlist slvt_share utilization
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
+
+.PHONY: signoff signoff-run signoff-own power-sources check-power-sources own
+
+# Feed points under the assumed bumps, written from the final grid. The
+# committed copy is the one the configuration includes, so it must match.
+$(BUILD)/power_sources.toml: $(BUILD)/final.odb flow/power/sources.tcl
+	$(call run,power_sources,env SOURCES_DB=$(BUILD)/final.odb SOURCES_OUT=$@ $(OPENROAD) flow/power/sources.tcl)
+
+power-sources: $(BUILD)/power_sources.toml
+check-power-sources: $(BUILD)/power_sources.toml
+	diff signoff/power_sources.toml $(BUILD)/power_sources.toml
+
+signoff-run: $(BUILD)/final.odb $(BUILD)/final.gds check-power-sources
+	@mkdir -p $(LOGS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log
+
+# Every own script runs, whatever the others give
+own: $(addprefix own-,$(OWN_CHECKS))
+
+signoff-own: $(BUILD)/final.odb
+	@rm -f $(SIGNOFF_RESULTS).own
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory own-$$check > $(LOGS)/own-$$check.log 2>&1; then \
+	        echo "pass $$check" >> $(SIGNOFF_RESULTS).own; \
+	    else \
+	        echo "fail $$check" >> $(SIGNOFF_RESULTS).own; \
+	    fi; \
+	    grep -E '^(PASS|FAIL|NOTE) ' $(LOGS)/own-$$check.log || echo "$$check printed no verdict"; \
+	done
+
+# The whole level from synthesis to GDS, the command and the own scripts,
+# with the time each took. It fails unless the verdict is SIGNOFF PASS and
+# every own script passes.
+signoff:
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(BUILD)/final.gds; \
+	built=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-run || true; \
+	checked=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-own || true; \
+	finished=$$(date +%s); \
+	{ echo "build to GDS, s: $$((built - start))"; \
+	  echo "signoff run, s: $$((checked - built))"; \
+	  echo "own scripts, s: $$((finished - checked))"; \
+	  tail -n 1 $(LOGS)/signoff.log; \
+	  cat $(SIGNOFF_RESULTS).own; } | tee $(SIGNOFF_RESULTS); \
+	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log && ! grep -q '^fail ' $(SIGNOFF_RESULTS).own
