@@ -71,11 +71,11 @@ foreach row [$block getRows] {
 }
 
 # Squares on a 25 um grid from the core origin. A square counts as placeable
-# when its free row area is at least a quarter of a full square (156 um2), so
-# slivers at the core edge and squares filled by a macro need no cluster of
-# their own, and a neighbour's cluster lies within reach of them.
+# when at least 5% of it (31 um2) is free rows, enough for a cluster, so the
+# table banks' channel gets spares of its own while the slivers at the core
+# edge and squares filled by a macro need none.
 set square [expr {round(25.0 * $dbu)}]
-set placeable_share 0.25
+set placeable_share 0.05
 set columns [expr {([$core dx] + $square - 1) / $square}]
 set rows [expr {([$core dy] + $square - 1) / $square}]
 set squares {}

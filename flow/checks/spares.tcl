@@ -11,7 +11,7 @@ try {
 
     set target_share 0.02
     set square_um 25.0
-    set placeable_share 0.25
+    set placeable_share 0.05
     set kinds {SDFH NAND NOR INV AND OR AOI OAI XOR BUF}
 
     # Cell area without taps, end caps, fillers and decaps. Spares are every
@@ -95,8 +95,8 @@ try {
     set ring_spare_flops [spare_flops_on ring_clk]
 
     # Free row area of each square: rows less macros with their halos and less
-    # placement blockages. A square is placeable with a quarter of a full
-    # square free.
+    # placement blockages. A square is placeable with 5% of a full square
+    # free.
     set obstacles {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
