@@ -100,7 +100,7 @@ $(foreach view,func shift flow,$(STAMPS)/check-constraints-$(view).sha256): $(CH
     flow/checks/constraints.tcl $(CONSTRAINTS)
 $(STAMPS)/check-macros.sha256: $(CHECK_INPUTS) flow/checks/macros.tcl
 $(STAMPS)/check-supplies.sha256: $(CHECK_INPUTS) flow/checks/supplies.tcl
-$(STAMPS)/check-floorplan.sha256: $(CHECK_INPUTS) $(BUILD)/2_scan.odb flow/check_floorplan.tcl \
+$(STAMPS)/check-floorplan.sha256: $(CHECK_INPUTS) $(BUILD)/2_scan.odb $(BUILD)/6_dft.odb flow/check_floorplan.tcl \
     flow/place/regions.tcl flow/place/scan_rules.tcl
 
 check_constraints-func = env CHECK_SDC=constraints/func.sdc $(OPENROAD) flow/checks/constraints.tcl
@@ -108,7 +108,8 @@ check_constraints-shift = env CHECK_SDC=constraints/shift.sdc $(OPENROAD) flow/c
 check_constraints-flow = env CHECK_SDC=constraints/flow.sdc $(OPENROAD) flow/checks/constraints.tcl
 check_macros = $(OPENROAD) flow/checks/macros.tcl
 check_supplies = $(OPENROAD) flow/checks/supplies.tcl
-check_floorplan = $(OPENROAD) flow/check_floorplan.tcl
+# The floorplan check judges the chains too, so it reads the stitched database
+check_floorplan = env CHECK_DB=$(BUILD)/6_dft.odb $(OPENROAD) flow/check_floorplan.tcl
 
 check: $(addprefix check-,$(CHECKS))
 $(addprefix check-,$(CHECKS)): check-%: $(BUILD)/checks/%.ok
@@ -122,7 +123,7 @@ $(BUILD)/checks/%.ok: $(STAMPS)/check-%.sha256
 NEGATIVE := $(BUILD)/negative
 EXPECT := tests/checks/expect
 NEGATIVES := cases constraints-names constraints-endpoints constraints-unread macros supplies floorplan chains \
-    chains-stitched
+    chains-stitched spares scan_chains reset_x reset_x-netlist slvt_share utilization utilization-spares
 # $(call damage,SCRIPT,NAME,VARIABLES): a damaged copy of the placed database
 define damage
 	@mkdir -p $(NEGATIVE)
@@ -224,8 +225,8 @@ CI_BUILD := build/ci
 CI_THREADS ?= 8
 CI_JOBS ?= 4
 CI_RESULTS := $(CI_BUILD)/results
-CI_FLOW := synth floorplan scan pdn gpl place
-CI_AFTER := $(addprefix check-,$(CHECKS)) early $(addprefix negative-,$(NEGATIVES))
+CI_FLOW := synth floorplan scan pdn gpl place dft
+CI_AFTER := $(addprefix check-,$(CHECKS)) early own-reset_x own-utilization $(addprefix negative-,$(NEGATIVES))
 CI_STEPS := model cases function $(CI_FLOW) $(CI_AFTER)
 
 ci-steps:
