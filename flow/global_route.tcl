@@ -1,0 +1,99 @@
+# Global routing with its overflow, antenna check, timing repair at global-route parasitics
+
+source flow/config.tcl
+source flow/route_layers.tcl
+set ::clock_tree_built 1
+open_checkpoint $build_dir/7_cts.odb
+
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Overflow from the router's final congestion table, whose last line reads
+# "Total ... H / V / total". A route without that table is an error.
+proc routed_overflow {log} {
+    set total ""
+    foreach line [split $log \n] {
+        if {[regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical overflow]} {
+            set total $overflow
+        }
+    }
+    if {$total eq ""} {
+        error "no congestion table in the global router's output"
+    }
+    return $total
+}
+
+# Layer capacity. The congestion map of the first route with these
+# adjustments comes near 100% only over the window banks and in the channel
+# east of them, with no overflow, so they stay.
+apply_route_capacity
+
+tee -variable route_log [list global_route -verbose -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file $report_dir/congestion.rpt]
+set first_overflow [routed_overflow $route_log]
+set routed [clock seconds]
+
+if {$first_overflow > 0} {
+    set report [open $report_dir/global_route.txt w]
+    puts $report "overflow after global route: $first_overflow"
+    close $report
+    error "global route leaves an overflow of $first_overflow, see $report_dir/congestion.rpt"
+}
+
+# Antennas
+# The technology LEF carries no antenna rule, so there is nothing to repair.
+# The routed wires are still checked after detailed routing.
+set antenna_layers 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        incr antenna_layers
+    }
+}
+if {$antenna_layers > 0} {
+    repair_antennas -iterations 5 -ratio_margin 20
+}
+
+# Timing repair at global-route parasitics. Each repair moves cells, so the
+# changed nets are routed again incrementally after legalization.
+estimate_parasitics -global_routing
+set before [list [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
+    [worst_slack -corner ff -min] [total_negative_slack -corner ff -min]]
+repair_design
+repair_timing -setup -setup_margin 0
+set hold_margin 10
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+set repaired [clock seconds]
+
+global_route -start_incremental
+detailed_placement
+connect_supplies
+tee -variable incremental_log [list global_route -verbose -end_incremental \
+    -congestion_report_file $report_dir/congestion_repaired.rpt]
+set overflow [routed_overflow $incremental_log]
+check_placement -verbose -report_file_name $report_dir/grt_check_placement.txt
+# One SPEF a corner, named 8_grt_CORNER.spef
+estimate_parasitics -global_routing -spef_file $build_dir/8_grt.spef
+set finished [clock seconds]
+
+set report [open $report_dir/global_route.txt w]
+puts $report "overflow after global route: $first_overflow"
+puts $report "overflow after repair: $overflow"
+puts $report "antenna rules in the technology: $antenna_layers layers"
+puts $report "hold cells added: $hold_cells (margin $hold_margin ps)"
+puts $report "before repair: setup ss wns [format %.1f [lindex $before 0]] tns [format %.1f [lindex $before 1]],\
+    hold ff wns [format %.1f [lindex $before 2]] tns [format %.1f [lindex $before 3]]"
+puts $report "after repair: setup ss wns [format %.1f [worst_slack -corner ss -max]] tns [format %.1f [total_negative_slack -corner ss -max]],\
+    hold ff wns [format %.1f [worst_slack -corner ff -min]] tns [format %.1f [total_negative_slack -corner ff -min]]"
+puts $report "global route, s: [expr {$routed - $start}]"
+puts $report "repair, s: [expr {$repaired - $routed}]"
+puts $report "incremental route, s: [expr {$finished - $repaired}]"
+close $report
+report_wire_length -global_route -summary
+report_design_area
+
+if {$overflow > 0} {
+    error "the incremental route after repair leaves an overflow of $overflow"
+}
+write_db $build_dir/8_grt.odb
