@@ -394,3 +394,78 @@ plus a few spare gates.
 * B is a script on A's routed database. It changes no cell and no
   placement, routes only on M2 to M7, and leaves M1 and every layer below
   V1 unchanged.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bf466ba, with synthesis at commit 6d05d92
+(ABC aimed at 640 ps). From here on an RTL change needs a reason from a
+report, a review finding or a failing test. The last changes before the
+freeze came from placement: both filter sets keep a copy of the decoded
+phases for each column and cut their adder trees after four carry-save
+levels, the SATD accumulates with two-operand adds, the rate estimate
+scales a cycle earlier, and the source beat is registered at the port.
+They took the placed WNS at SS from -155 ps to -49 ps, and the SATD bundle
+now comes 11 cycles after a candidate's last segment. The worst block takes
+1,394 cycles in the workload run.
+
+The frozen netlist, counted with the hierarchy kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - ``interp_luma8``
+     - 25,724
+     - 1,646
+   * - ``residual_satd``
+     - 16,678
+     - 2,989
+   * - ``interp_half6``
+     - 14,253
+     - 1,104
+   * - ``window_read``
+     - 7,111
+     - 706
+   * - ``filter_history``
+     - 3,870
+     - 1,792
+   * - ``window_write``
+     - 3,397
+     - 637
+   * - ``rate_estimate``
+     - 2,680
+     - 356
+   * - ``cost_compare``
+     - 2,177
+     - 350
+   * - ``cost_table``
+     - 1,696
+     - 316
+   * - ``result_out``
+     - 1,211
+     - 290
+   * - ``source_buffer``
+     - 1,079
+     - 337
+   * - ``command_queue``
+     - 954
+     - 197
+   * - ``search_control``
+     - 934
+     - 158
+   * - ``ring_node``, ``ring_cdc``, wrappers
+     - 491
+     - 126
+   * - total
+     - 82,255
+     - 11,004
+
+The flat netlist has 79,822 cells. With the flops swapped for scan flops
+its standard cells cover 11,414.9 um2, the 2% of spares adds 228.3 um2 and
+the 20 macros 6,026.5 um2. At 52% this needs a core of 225.5 x 150.7 um
+(1.497:1) and a die of 229.8 x 155.0 um. The spare stage places 2.5% of
+the placed cell area (sized for the growth that the tree and repair bring),
+so the measured starting utilization with spares is a little above 52%.

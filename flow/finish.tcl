@@ -2,7 +2,11 @@
 
 source flow/config.tcl
 set ::clock_tree_built 1
-open_checkpoint $build_dir/9_route.odb
+set routed_db $build_dir/9_route.odb
+if {[info exists ::env(FINISH_DB)]} {
+    set routed_db $::env(FINISH_DB)
+}
+open_checkpoint $routed_db
 
 set block [ord::get_db_block]
 set start [clock seconds]

@@ -3,10 +3,12 @@ Runs
 
 Each row is one run of the flow that decided something. WNS and TNS are
 setup at SS in the flow's own timing view (``constraints/flow.sdc``) with
-placement parasitics, scan flops, clock gates, 5% OCV, 10% on the macros
-and 25 ps of uncertainty, and ideal clocks. Hold, overflow and DRC count
-come with the clock tree and routing, which no run has reached yet. Area is
-the standard-cell area reported by the placer, macros excluded.
+scan flops, clock gates, 5% OCV, 10% on the macros and 25 ps of
+uncertainty, at the last stage the run reached: ideal clocks and placement
+parasitics at placement, the built tree after it, global-route parasitics
+at global route and extracted ones after detailed routing. Hold is the WNS
+at FF at that stage. Area is the standard-cell area reported by the placer,
+macros excluded.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +64,7 @@ the standard-cell area reported by the placer, macros excluded.
      - 10,895
      - ``place_3.rst``
    * - place-4
-     - the commit that adds ``place_4.rst``
+     - cf566fb
      - detailed placement, setup repair
      - -155
      - -233
@@ -71,3 +73,33 @@ the standard-cell area reported by the placer, macros excluded.
      - not run
      - 10,888
      - ``place_4.rst``
+   * - place-5
+     - bf466ba, before its last edits
+     - detailed placement, setup repair
+     - -49
+     - -12
+     - not run
+     - not run
+     - not run
+     - 11,484
+     - ``place_5.rst``
+   * - route-1
+     - bbb61c7 (place-4 netlist)
+     - global routing (its detailed routing reached 0 violations, database lost)
+     - -133
+     - -152
+     - -12.6
+     - 0
+     - 0
+     - 
+     - ``route_1.rst``
+   * - route-2
+     - bbb61c7 (place-4 netlist)
+     - global routing
+     - -128
+     - -153
+     - -5.1
+     - 0
+     - not run
+     - 
+     - ``route_1.rst``
