@@ -132,6 +132,9 @@ module amaryllis_tb;
     int cost_start;
     int last_input_cycle;
     int window_beats_sent;
+    int source_beats_sent;
+    int commands_taken;
+    int overlap_blocks;
     bit auto_read_entries;
     int result_count_history[];
     int stall_count_history[];
@@ -465,6 +468,7 @@ module amaryllis_tb;
             end
             if (src_tvalid && src_tready) begin
                 src_busy = 1'b0;
+                source_beats_sent++;
                 last_input_cycle = core_cycle;
                 opened_src = 1'b1;
             end
@@ -515,6 +519,7 @@ module amaryllis_tb;
 
     function automatic void command_transfer();
         cmd_busy = 1'b0;
+        commands_taken++;
         last_input_cycle = core_cycle;
         opened_cmd = 1'b1;
         inflight.push_back(cmd_block);
@@ -587,6 +592,15 @@ module amaryllis_tb;
         end
         if (good)
             count("result");
+
+        // The next block's reads start when this block's last read issues, well before this
+        // result, and a block starts only once its inputs are in. With the senders never
+        // stalled, the next block's command, window and source must all be taken by now.
+        if (results_total < overlap_blocks)
+            expect_true("overlap", commands_taken > results_total && window_beats_sent >= 144 * (results_total + 1)
+                        && source_beats_sent >= 16 * (results_total + 1),
+                        $sformatf("result %0d sent before the next block's inputs were in: %0d commands, %0d window beats, %0d source beats",
+                                  results_total - 1, commands_taken, window_beats_sent, source_beats_sent));
 
         // the block's entries now stand until the next command for its position
         for (int entry = 0; entry < 16; entry++)
@@ -983,6 +997,8 @@ module amaryllis_tb;
         win_busy = 1'b0;
         src_busy = 1'b0;
         window_beats_sent = 0;
+        source_beats_sent = 0;
+        commands_taken = 0;
     endfunction
 
     function automatic void core_reset_assert();
@@ -1190,6 +1206,7 @@ module amaryllis_tb;
         int blocks = 10;
         int worst = 0;
         auto_read_entries = 1'b1;
+        overlap_blocks = blocks;
         for (int index = 0; index < blocks; index++) begin
             expect_true("workload", case_word(block(STREAM, index), WORD_FLAGS)[3:0] == 4'b0000,
                         $sformatf("stream block %0d clamps in the model", index));
@@ -1758,6 +1775,9 @@ module amaryllis_tb;
         cost_start = 0;
         last_input_cycle = 0;
         window_beats_sent = 0;
+        source_beats_sent = 0;
+        commands_taken = 0;
+        overlap_blocks = 0;
         auto_read_entries = 1'b0;
         busy_state = 2;
         busy_stable = 0;
