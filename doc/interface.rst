@@ -315,7 +315,9 @@ A block starts when its command, window and source have all arrived, the
 engine is enabled, and fewer than two blocks are in flight or waiting at the
 result port. A block counts from its start until its result is transferred.
 With the result port never stalled, consecutive results come at most 1,700
-cycles apart.
+cycles apart. While a block runs, the engine takes the next block's
+command, window and source, so with senders that never stall, all three
+have been taken by the time the running block's result is sent.
 
 Register ring
 -------------
