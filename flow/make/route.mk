@@ -1,10 +1,11 @@
 # Clock tree, routing, fill and GDS, with timing one corner a session
 
-.PHONY: cts grt route final gds own-clock_tree negative-clock_tree
+.PHONY: cts grt route eco final gds own-clock_tree negative-clock_tree
 
 cts: $(BUILD)/7_cts.odb $(REPORTS)/timing_7_cts_ss.txt $(REPORTS)/timing_7_cts_ff.txt
 grt: $(BUILD)/8_grt.odb $(REPORTS)/congestion.png $(REPORTS)/timing_8_grt_ss.txt $(REPORTS)/timing_8_grt_ff.txt
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
 final: $(BUILD)/final.odb $(foreach corner,ss tt ff,$(REPORTS)/timing_final_$(corner).txt)
 gds: $(BUILD)/final.gds
 
@@ -12,7 +13,9 @@ ROUTE_COMMON := $(FLOW_COMMON) flow/corner.tcl
 $(STAMPS)/cts.sha256: $(BUILD)/6_dft.odb flow/cts.tcl $(ROUTE_COMMON)
 $(STAMPS)/grt.sha256: $(BUILD)/7_cts.odb flow/global_route.tcl flow/route_layers.tcl $(ROUTE_COMMON)
 $(STAMPS)/route.sha256: $(BUILD)/8_grt.odb flow/detail_route.tcl $(ROUTE_COMMON)
-$(STAMPS)/final.sha256: $(BUILD)/9_route.odb flow/finish.tcl $(ROUTE_COMMON)
+$(STAMPS)/extract.sha256: $(BUILD)/9_route.odb flow/extract.tcl $(ROUTE_COMMON)
+$(STAMPS)/eco.sha256: $(BUILD)/9_route.odb $(BUILD)/9_route.spef flow/eco.tcl $(ROUTE_COMMON)
+$(STAMPS)/final.sha256: $(BUILD)/10_eco.odb flow/finish.tcl $(ROUTE_COMMON)
 
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha256
 	$(call run,7_cts,$(OPENROAD) flow/cts.tcl)
@@ -26,8 +29,18 @@ $(BUILD)/9_route.odb: $(STAMPS)/route.sha256
 	$(call run,9_route,$(OPENROAD) flow/detail_route.tcl)
 	@test -s $@
 
+# Parasitics of the routed wires for the timing ECO, which repairs what
+# the extracted timing shows and routes the changed nets again
+$(BUILD)/9_route.spef: $(STAMPS)/extract.sha256
+	$(call run,9_extract,env EXTRACT_DB=$(BUILD)/9_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+	@test -s $@
+
+$(BUILD)/10_eco.odb: $(STAMPS)/eco.sha256
+	$(call run,10_eco,$(OPENROAD) flow/eco.tcl)
+	@test -s $@
+
 $(BUILD)/final.odb: $(STAMPS)/final.sha256
-	$(call run,final,$(OPENROAD) flow/finish.tcl)
+	$(call run,final,env FINISH_DB=$(BUILD)/10_eco.odb $(OPENROAD) flow/finish.tcl)
 	@test -s $@
 
 # Congestion map, from a global route in a session with the GUI, which

@@ -1,0 +1,76 @@
+# Timing ECO on the routed design: hold and setup repair at extracted parasitics, then an incremental route
+
+source flow/config.tcl
+set ::clock_tree_built 1
+open_checkpoint $build_dir/9_route.odb
+
+set block [ord::get_db_block]
+set start [clock seconds]
+foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/9_route.spef
+}
+
+proc slack_figures {} {
+    return [list [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
+        [worst_slack -corner ff -min] [total_negative_slack -corner ff -min]]
+}
+set before [slack_figures]
+
+# Every cell's place and master, to find what the repair touched
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -max_passes 50
+detailed_placement
+connect_supplies
+set repaired [clock seconds]
+
+# Nets of new, resized or moved cells lose their wires and are routed again
+set touched_cells 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq $now} {
+        continue
+    }
+    incr touched_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -verbose
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set routed [clock seconds]
+
+set violations [drt::detailed_route_num_drvs]
+if {![string is integer -strict $violations]} {
+    error "unreadable violation count '$violations'"
+}
+set report [open $report_dir/eco.txt w]
+puts $report "before: setup ss wns [format %.1f [lindex $before 0]] tns [format %.1f [lindex $before 1]],\
+    hold ff wns [format %.1f [lindex $before 2]] tns [format %.1f [lindex $before 3]] (routed, extracted)"
+puts $report "cells added, resized or moved: $touched_cells"
+puts $report "nets routed again: [dict size $touched]"
+puts $report "violations after the incremental route: $violations"
+puts $report "repair, s: [expr {$repaired - $start}]"
+puts $report "incremental route, s: [expr {$routed - $repaired}]"
+close $report
+if {$violations > 0} {
+    write_db $build_dir/10_eco_failed.odb
+    error "the incremental route leaves $violations violations, see $report_dir/eco_drc.rpt"
+}
+write_db $build_dir/10_eco.odb
