@@ -32,6 +32,11 @@ signoff-own: $(BUILD)/final.odb
 	    fi; \
 	    grep -E '^(PASS|FAIL|NOTE) ' $(LOGS)/own-$$check.log || echo "$$check printed no verdict"; \
 	done
+	@if $(MAKE) --no-print-directory negative-clock_tree > $(LOGS)/negative-clock_tree.log 2>&1; then \
+	    echo "pass negative-clock_tree" >> $(SIGNOFF_RESULTS).own; \
+	else \
+	    echo "fail negative-clock_tree" >> $(SIGNOFF_RESULTS).own; \
+	fi
 
 # The whole level from synthesis to GDS, the command and the own scripts,
 # with the time each took. It fails unless the verdict is SIGNOFF PASS and

@@ -23,39 +23,47 @@ the filters and SATD between them.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`. The design is not signed off. The
-level is flat, so sign-off's timing will be the flat timing.
+Figures come from the runs in `runs/`, and the run table
+(`runs/runs.rst`) gives the commit of each. The design is not signed off.
+The level is flat, so sign-off's timing is the flat timing.
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| throughput, cycles between results | at most 1,700 | 1,391 | bench `test=workload` | ce43e7f |
-| instances | about 50,000 (estimate), ceiling 100,000 | 76,267 cells placed, before hold buffers, tree and spares | `runs/place_4.rst` | place-4 |
-| starting utilization, spares included | 52% | 52.01% (core 221.2 x 148.0 um) | `runs/place_3.rst` | 4b2adc8 |
-| outline | 1.5:1, long side east-west | 1.495 | `runs/place_3.rst` | 4b2adc8 |
-| region density before the tree | at most 65% | at most 56.9% | `runs/place_4.rst` | place-4 |
-| core clock at SS, placed | WNS at least -42 ps | -155 ps (TNS -233 ns) | `runs/place_4.rst` | place-4 |
-| SLVT share | at most 25% of cells | 17.8% | `runs/place_4.rst` | place-4 |
-| mutants | sign-off's bar | pass, 3 survivors | `doc/design_review.rst` P6 | ce43e7f |
-| coverage | 90% lines and branches | pass | sign-off coverage | ce43e7f |
-| insertion delay, skew | 350 ps, 80 ps | not built yet | | |
-| static IR drop | 3% per rail | not run yet | | |
-| hold at FF, DRC, LVS | met | not run yet | | |
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput, cycles between results | at most 1,700 | 1,394 | bench `test=workload` at bf466ba |
+| instances | about 50,000 (estimate), ceiling 100,000 | 78,802 cells placed, before hold buffers, tree and spares | signoff-1 |
+| starting utilization, spares included | 52% | 52.25% (core 225.5 x 150.7 um) | signoff-1, own utilization check |
+| outline | 1.5:1, long side east-west | 1.497 | signoff-1 |
+| region density before the tree | at most 65% | at most 60.6% planned, 53.2% placed | signoff-1 |
+| core clock at SS, placed | WNS at least -42 ps | -40 ps (TNS -4.0 ns) | signoff-1 |
+| core clock at SS, global route | | -35 ps (TNS -0.25 ns), hold at FF +5.9 ps | signoff-1 |
+| hold cells after the tree | 6,000 to 9,000 | 6,164 | signoff-1 |
+| spares | at least 2% of cell area, one in every 25 um square | 2.50%, 52 of 52 squares | signoff-1, own spare check |
+| scan chains | 15 core chains within 5%, one ring chain | 640 to 641 flops, 73 on `ring_clk` | signoff-1, floorplan check |
+| SLVT share | at most 25% of cells | 8.2% placed | signoff-1 |
+| mutants | sign-off's bar | 93% and 90%, 4 survivors | `doc/design_review.rst` P6 |
+| coverage | 90% lines and branches | 99.8% and 99.4% | sign-off coverage at bf466ba |
 
-Run place-4 is the commit that adds `runs/place_4.rst`.
+Run signoff-1 is `make signoff` on commit 7065dce and later. Its routed
+figures are still to come.
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit, the reference model and the testbench, whose
-ten runs pass on the RTL and on the synthesized netlist, with coverage and
-mutant analysis passing. Synthesis, the floorplan with its band densities,
-the scan swap, the power grid and placement run from make, and CI holds the
-placed design to the floorplan, macro, supply and constraint checks.
+Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
+RTL freeze), with the reference model and the testbench, whose ten runs
+pass on the RTL and on the synthesized netlist, and coverage and mutant
+analysis pass. Synthesis, the floorplan, the scan swap, the power grid,
+placement, spares and scan stitching, the clock trees, global and detailed
+routing, a timing ECO, fill and GDS run from make. CI holds the placed and
+stitched design to the floorplan, scan, macro, supply and constraint
+checks, runs the early sign-off, and shows every own check failing on a
+damaged input.
 
-Open: placed timing at SS misses its -42 ps target by 113 ps, and the
-remaining paths need RTL pipelining (`runs/place_4.rst`). Three mutants
-survive without a killing test. Everything from the clock tree on is not
-built yet (scan stitching, spares, routing, GDS, the full sign-off in both
-modes). `signoff/pending` lists each open sign-off item.
+Open: `signoff/pending` lists each sign-off item not met, with its figure.
+The planned `core_clk` trunk and H-tree are not built. The tool's own tree
+is balanced after it is built, and it meets the limits with little margin
+on insertion at SS.
+
+## Tools
 
 ## Tools
 
@@ -69,8 +77,27 @@ off.
 
     make synth          # netlist, build/amaryllis/synth.v
     make place          # floorplan, scan swap, power grid, placement
-    make ci             # the test command: model, bench, coverage, mutants, flow to placement, checks
+    make dft            # spares and scan chains
+    make gds            # clock trees, routing, timing ECO, fill, final.odb and final.gds
+    make signoff        # everything to GDS, then signoff run in full and the own checks
+    make ci             # the test command: model, bench, coverage, mutants, flow to the scan chains, checks
 
 `make` keeps every stage's checkpoint under `build/amaryllis/` and reruns a
 stage only when the content of its inputs changes. Runs pin their thread
 count (`THREADS`, 4 by default).
+
+## Own checks
+
+`signoff` does not measure these, so short scripts of the project do. Each
+prints `PASS KEY` or `FAIL KEY` with its figures, fails on any error, and
+has a `negative-KEY` target that shows it failing on a damaged input. A key
+that is not met stands in `signoff/pending` under its own name.
+
+| key | target | what it holds |
+|---|---|---|
+| `spares` | `make own-spares` | spares are at least 2% of the cell area, with one in every placeable 25 um square |
+| `scan_chains` | `make own-scan_chains` | a shift simulation of the final netlist brings each chain's pattern out after exactly its length |
+| `clock_tree` | `make own-clock_tree` | each clock at each corner: insertion at most 350 ps, skew at most 80 ps, 60 ps among flops, macro lead at most 20 ps |
+| `reset_x` | `make own-reset_x` | a four-state Icarus simulation of the RTL leaves no handshake output unknown after reset (also on the netlist) |
+| `slvt_share` | `make own-slvt_share` | SLVT cells are at most 25% of the cells |
+| `utilization` | `make own-utilization` | the scan netlist, spares and macros fill 52% of the core, at 1.5:1 |
