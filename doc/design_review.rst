@@ -101,17 +101,17 @@ Budgets
      - The macros' planned 40 ps lead left 40 ps of skew for the flops, and a hand trunk with unbalanced gated branches measured 84 ps.
      - high
      - Macro lead at most 20 ps, flops at most 60 ps, about a dozen unit clock gates at their H-tree taps, branches balanced after the tree.
-     - The project's skew and insertion script after the tree and after routing. Not run yet.
+     - The own clock-tree check (``make own-clock_tree``), run on the tree and on the routed design of run signoff-1 (``runs/signoff_1.rst``). After the tree, ``core_clk`` at SS has 341 ps of insertion, 51.7 ps of skew, 50.1 ps among the flops, and the macros 20.4 ps late. The planned trunk and H-tree were not built, so the unit clock gates are not at taps of their own.
    * - B3
      - Hold buffers were counted several times too low.
      - medium
      - 6,000 to 9,000 hold buffers are budgeted, and HB delay cells are allowed at the macro pins.
-     - The hold-buffer count in the run table after the tree. Not run yet.
+     - The hold-buffer count after the tree in the run table: 6,164 cells at a 15 ps margin in run signoff-1, and 180 more at global route.
    * - B4
      - The SATD band was packed to 71% while the outer bands were nearly empty.
      - medium
      - Bands rebalanced, and no region may exceed 65% before the tree.
-     - The floorplan check in CI, which fails on a band over 65% placed or planned. It failed on the first netlist (filter band 76% planned, P4) and passes at ``runs/place_3.rst``.
+     - The floorplan check in CI, which fails on a band over 65% placed or planned. It failed on the first netlist (filter band 76% planned, P4) and passes at ``runs/place_3.rst``. On the frozen netlist (run signoff-1) the filter band is the fullest, 60.6% planned and 53.2% placed.
    * - B5
      - The compare sits up to 150 um from the bank array, and SDFH's 70 ps clock-to-output and 30 ps setup leave about 690 ps for logic.
      - low

@@ -3,6 +3,8 @@
 OWN_CHECKS := spares scan_chains clock_tree reset_x reset_x-netlist slvt_share utilization
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run signoff-own power-sources check-power-sources own
 
@@ -17,7 +19,7 @@ check-power-sources: $(BUILD)/power_sources.toml
 
 signoff-run: $(BUILD)/final.odb $(BUILD)/final.gds check-power-sources
 	@mkdir -p $(LOGS)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
 
 # Every own script runs, whatever the others give
 own: $(addprefix own-,$(OWN_CHECKS))
