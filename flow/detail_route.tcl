@@ -26,19 +26,18 @@ if {![string is integer -strict $violations]} {
 check_antennas -report_file $report_dir/antennas.txt
 set antenna_nets [ant::antenna_violation_count]
 
-# Wire length of the signal and clock nets, from the routed wires
+# Wire length of the signal and clock nets, summed over the layers of the
+# routed wires
+tee -variable wire_log [list report_wire_length -net * -detailed_route -summary]
 set wire_length 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
+foreach line [split $wire_log \n] {
+    if {[regexp {^M\d+\s+([0-9.]+)um} $line -> length]} {
+        set wire_length [expr {$wire_length + $length}]
     }
-    set wire_length [expr {$wire_length + [[$net getWire] getLength] / double($dbu)}]
 }
 if {$wire_length <= 0} {
-    error "no routed wire found"
+    error "no routed wire length in the report"
 }
-tee -variable wire_log [list report_wire_length -detailed_route -summary]
 
 set report [open $report_dir/detail_route.txt w]
 puts $report "violations after detailed routing: $violations"
