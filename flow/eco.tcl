@@ -25,7 +25,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin 0 -skip_gate_cloning -max_passes 50
+# At extracted parasitics the unbuffer move crashed the resizer and
+# rebuffering failed on nets without estimates, so setup is mended by sizes
+# and swaps alone
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -skip_buffering -max_passes 50
 detailed_placement
 connect_supplies
 set repaired [clock seconds]

@@ -15,7 +15,7 @@ $(STAMPS)/grt.sha256: $(BUILD)/7_cts.odb flow/global_route.tcl flow/route_layers
 $(STAMPS)/route.sha256: $(BUILD)/8_grt.odb flow/detail_route.tcl $(ROUTE_COMMON)
 $(STAMPS)/extract.sha256: $(BUILD)/9_route.odb flow/extract.tcl $(ROUTE_COMMON)
 $(STAMPS)/eco.sha256: $(BUILD)/9_route.odb $(BUILD)/9_route.spef flow/eco.tcl $(ROUTE_COMMON)
-$(STAMPS)/final.sha256: $(BUILD)/10_eco.odb flow/finish.tcl $(ROUTE_COMMON)
+$(STAMPS)/final.sha256: $(BUILD)/9_route.odb flow/finish.tcl $(ROUTE_COMMON)
 
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha256
 	$(call run,7_cts,$(OPENROAD) flow/cts.tcl)
@@ -30,7 +30,10 @@ $(BUILD)/9_route.odb: $(STAMPS)/route.sha256
 	@test -s $@
 
 # Parasitics of the routed wires for the timing ECO, which repairs what
-# the extracted timing shows and routes the changed nets again
+# the extracted timing shows and routes the changed nets again. Its
+# incremental route stops on DRT-1231 (a scan pin without an access point,
+# on a net that the repair did not touch), so the final stage takes the
+# routed database until that is mended.
 $(BUILD)/9_route.spef: $(STAMPS)/extract.sha256
 	$(call run,9_extract,env EXTRACT_DB=$(BUILD)/9_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 	@test -s $@
@@ -40,7 +43,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha256
 	@test -s $@
 
 $(BUILD)/final.odb: $(STAMPS)/final.sha256
-	$(call run,final,env FINISH_DB=$(BUILD)/10_eco.odb $(OPENROAD) flow/finish.tcl)
+	$(call run,final,$(OPENROAD) flow/finish.tcl)
 	@test -s $@
 
 # Congestion map, from a global route in a session with the GUI, which
