@@ -15,11 +15,12 @@ floorplan). `doc/integration.rst` says what the chip top must provide, and
 `doc/design_review.rst` keeps the review findings with the test or run that
 covers each.
 
-![placed layout](runs/place_4.png)
+![routed layout](runs/signoff_1.png)
 
-The picture is the placed design of run place-4: twelve window banks in
-the north-west, the four source banks and four table banks in the east, and
-the filters and SATD between them.
+The picture is the routed design of run signoff-1: twelve window banks in
+the west, the four source banks in a column and the four table banks in the
+east, and the filters and SATD between them. Its congestion map after
+global routing is `runs/signoff_1_congestion.png`.
 
 ## Targets and results
 
