@@ -78,7 +78,7 @@ Limits, errors and mode changes
      - With ``scan_en`` held at 1 in the flow's shift view, registers behind clock gates were untimed there, so chain links went without hold repair.
      - medium
      - The flow's own view (``constraints/flow.sdc``) leaves ``scan_en`` free. Sign-off holds it by case analysis in each mode.
-     - Sign-off timing of ``shift`` at FF on the routed design, and the scan shift simulation. Both come with the first routed database and have not run yet.
+     - Sign-off timing of ``shift`` at FF on the routed design of run signoff-1 (``runs/signoff_1.rst``), where hold passes with +0.04 ps at FF, and the own scan shift simulation of its final netlist, which passes on all 16 chains.
 
 Budgets
 -------
@@ -96,12 +96,12 @@ Budgets
      - 100 mW is 4 W/mm2, which scales to about 6.8% of drop with one feed point per bump, and M6 and M8 both run horizontally.
      - high
      - Alternating straps on M5 to M9 with M7 narrow and sparse, feed points under an assumed 40 um bump array (integration notes), a design budget of 2.5% per rail.
-     - Sign-off's ir check and the drop map, with the routed database. Not run yet.
+     - Sign-off's ir check and the drop maps of run signoff-1 (``runs/signoff_1_drop_vdd.png``). It fails: 14.5% on VDD and 12.4% on VSS, at the source banks' supply pins, with 226 mW of which 178 mW is in the macros. Listed in ``signoff/pending``.
    * - B2
      - The macros' planned 40 ps lead left 40 ps of skew for the flops, and a hand trunk with unbalanced gated branches measured 84 ps.
      - high
      - Macro lead at most 20 ps, flops at most 60 ps, about a dozen unit clock gates at their H-tree taps, branches balanced after the tree.
-     - The own clock-tree check (``make own-clock_tree``), run on the tree and on the routed design of run signoff-1 (``runs/signoff_1.rst``). After the tree, ``core_clk`` at SS has 341 ps of insertion, 51.7 ps of skew, 50.1 ps among the flops, and the macros 20.4 ps late. The planned trunk and H-tree were not built, so the unit clock gates are not at taps of their own.
+     - The own clock-tree check (``make own-clock_tree``), run on the tree and on the routed design of run signoff-1 (``runs/signoff_1.rst``). After the tree, ``core_clk`` at SS has 341 ps of insertion, 51.7 ps of skew, 50.1 ps among the flops, and the macros 20.4 ps late. After routing the flops spread to 68.7 ps at SS, over the 60 ps limit (listed in ``signoff/pending``), while TT and FF pass. The planned trunk and H-tree were not built, so the unit clock gates are not at taps of their own.
    * - B3
      - Hold buffers were counted several times too low.
      - medium

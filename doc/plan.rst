@@ -330,6 +330,14 @@ branches arrive together. Skew and insertion are measured right after the
 tree and again after routing. ``ring_clk`` drives a small tree in the
 south-west corner, next to the ring node.
 
+The trunk and H-tree are not built yet. The flow builds OpenROAD's own
+tree with SLVT BUFx12f and BUFx16f buffers, with the macros' clock pins
+taken off first and hung afterwards on a buffer each, fed one level above
+their registers' nearest leaf. A pass from the root then adds buffers
+ahead of the early branches. In run signoff-1 this gave 341 ps of
+insertion and 50 ps of flop skew at SS after the tree, and 342.5 ps and
+68.7 ps after routing, so the flop skew misses its 60 ps there.
+
 Power grid
 ----------
 

@@ -103,3 +103,13 @@ macros excluded.
      - not run
      - 
      - ``route_1.rst``
+   * - signoff-1
+     - 7065dce and later (frozen RTL)
+     - GDS and a full sign-off run
+     - -71
+     - -1.3
+     - +0.04
+     - 0
+     - 0
+     - 12,863
+     - ``signoff_1.rst``

@@ -25,44 +25,56 @@ global routing is `runs/signoff_1_congestion.png`.
 ## Targets and results
 
 Figures come from the runs in `runs/`, and the run table
-(`runs/runs.rst`) gives the commit of each. The design is not signed off.
-The level is flat, so sign-off's timing is the flat timing.
+(`runs/runs.rst`) gives the commit of each. Run signoff-1 is the frozen RTL
+built to GDS by make from an empty build folder over commits 6d05d92 to
+7065dce, with the sign-off run and the own checks at commit 7065dce plus
+the mended routing report (`runs/signoff_1.rst`). The design is not signed
+off. The level is flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles between results | at most 1,700 | 1,394 | bench `test=workload` at bf466ba |
-| instances | about 50,000 (estimate), ceiling 100,000 | 78,802 cells placed, before hold buffers, tree and spares | signoff-1 |
-| starting utilization, spares included | 52% | 52.25% (core 225.5 x 150.7 um) | signoff-1, own utilization check |
+| throughput, cycles between results | at most 1,700 | 1,394 | bench `test=workload` |
+| instances | about 50,000 (estimate), ceiling 100,000 | 79,802 synthesized, 89,786 cells routed | signoff-1 |
+| starting utilization, spares included | 52% | 52.25% (core 225.5 x 150.7 um) | signoff-1, own check |
 | outline | 1.5:1, long side east-west | 1.497 | signoff-1 |
 | region density before the tree | at most 65% | at most 60.6% planned, 53.2% placed | signoff-1 |
 | core clock at SS, placed | WNS at least -42 ps | -40 ps (TNS -4.0 ns) | signoff-1 |
-| core clock at SS, global route | | -35 ps (TNS -0.25 ns), hold at FF +5.9 ps | signoff-1 |
+| setup at SS, routed | slack at least 0 | **-70.7 ps** (61 endpoints, TNS -1.35 ns) | signoff-1, sign-off |
+| hold, every mode and corner | slack at least 0 | +0.04 ps at FF (shift and func) | signoff-1, sign-off |
+| clock insertion, skew | 350 ps, 80 ps, flops 60 ps, macro lead 20 ps | 342.5, 68.7, **68.7**, -19.6 ps at SS | signoff-1, own check |
 | hold cells after the tree | 6,000 to 9,000 | 6,164 | signoff-1 |
-| spares | at least 2% of cell area, one in every 25 um square | 2.50%, 52 of 52 squares | signoff-1, own spare check |
-| scan chains | 15 core chains within 5%, one ring chain | 640 to 641 flops, 73 on `ring_clk` | signoff-1, floorplan check |
-| SLVT share | at most 25% of cells | 8.2% placed | signoff-1 |
-| mutants | sign-off's bar | 93% and 90%, 4 survivors | `doc/design_review.rst` P6 |
-| coverage | 90% lines and branches | 99.8% and 99.4% | sign-off coverage at bf466ba |
+| static IR drop | 3% per rail | **14.5% VDD, 12.4% VSS** at 226 mW | signoff-1, sign-off |
+| slew, port buffers | Liberty's and the SDC's | **one tie net over its limit, 90 ports unbuffered** | signoff-1, sign-off |
+| routing, DRC, LVS, antennas | clean | clean (0 router violations) | signoff-1, sign-off |
+| equivalence, gate simulation | pass | pass | signoff-1, sign-off |
+| spares | at least 2% of cell area, one in every 25 um square | 2.30% of the routed cell area, 52 of 52 squares | signoff-1, own check |
+| scan chains | 15 core chains within 5%, one ring chain | 736 or 737 flops, 73 on `ring_clk`, all shift | signoff-1, own check |
+| SLVT share | at most 25% of cells | 9.5% | signoff-1, own check |
+| mutants | sign-off's bar | 93% and 90%, 4 survivors | signoff-1, `doc/design_review.rst` P6 |
+| coverage | 90% lines and branches | 99.8% and 99.4% | signoff-1 |
 
-Run signoff-1 is `make signoff` on commit 7065dce and later. Its routed
-figures are still to come.
+Misses are in bold. Paths through the macros rest on their typical-only
+timing views and are estimates.
 
 ## What is closed and what is open
 
 Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose ten runs
-pass on the RTL and on the synthesized netlist, and coverage and mutant
-analysis pass. Synthesis, the floorplan, the scan swap, the power grid,
-placement, spares and scan stitching, the clock trees, global and detailed
-routing, a timing ECO, fill and GDS run from make. CI holds the placed and
-stitched design to the floorplan, scan, macro, supply and constraint
-checks, runs the early sign-off, and shows every own check failing on a
-damaged input.
+pass on the RTL and on the synthesized and final netlists. Synthesis, the
+floorplan, the scan swap, the power grid, placement, spares and scan
+stitching, the clock trees, global and detailed routing, fill and GDS run
+from make, and `make signoff` runs the command and the own checks. In the
+first full run, routing, DRC, LVS, equivalence, crossings, constraints and
+hold in both modes pass. CI holds the placed and stitched design to the
+floorplan, scan, macro, supply and constraint checks, runs the early
+sign-off, and shows every own check failing on a damaged input.
 
-Open: `signoff/pending` lists each sign-off item not met, with its figure.
-The planned `core_clk` trunk and H-tree are not built. The tool's own tree
-is balanced after it is built, and it meets the limits with little margin
-on insertion at SS.
+Open, each in `signoff/pending` with its figure: setup at SS after routing
+(-70.7 ps), the static drop (14.5% and 12.4%), the slew of one shared tie
+net and the unbuffered ports, and the flops' clock skew at SS after routing
+(68.7 ps). The timing ECO after routing mends the setup miss but its
+incremental route stops on DRT-1231, so it is not yet in the chain. The
+planned `core_clk` trunk and H-tree are not built.
 
 ## Tools
 
@@ -79,7 +91,8 @@ off.
     make synth          # netlist, build/amaryllis/synth.v
     make place          # floorplan, scan swap, power grid, placement
     make dft            # spares and scan chains
-    make gds            # clock trees, routing, timing ECO, fill, final.odb and final.gds
+    make gds            # clock trees, routing, fill, final.odb and final.gds
+    make eco            # the timing ECO on the routed database, not yet in the chain
     make signoff        # everything to GDS, then signoff run in full and the own checks
     make ci             # the test command: model, bench, coverage, mutants, flow to the scan chains, checks
 
