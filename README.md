@@ -78,13 +78,11 @@ planned `core_clk` trunk and H-tree are not built.
 
 ## Tools
 
-## Tools
-
 The flow needs Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator,
-Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`. Sign-off is the installed `signoff` command, which the project
-needs and does not contain. Only its verdict SIGNOFF PASS counts as signed
-off.
+Icarus Verilog, KLayout's Python module for the GDS, Python 3 with NumPy,
+and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+Sign-off is the installed `signoff` command, which the project needs and
+does not contain. Only its verdict SIGNOFF PASS counts as signed off.
 
 ## Build and test
 
