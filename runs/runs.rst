@@ -104,7 +104,7 @@ macros excluded.
      - 
      - ``route_1.rst``
    * - signoff-1
-     - 7065dce and later (frozen RTL)
+     - 6d05d92 to d7831a1 (frozen RTL)
      - GDS and a full sign-off run
      - -71
      - -1.3

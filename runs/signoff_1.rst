@@ -2,7 +2,7 @@ signoff-1: the frozen netlist from synthesis to GDS
 ===================================================
 
 The stages of ``make signoff`` on the frozen RTL, run from an empty build
-folder at eight threads over commits 6d05d92 to 7065dce. The stages after
+folder at eight threads over commits 6d05d92 to d7831a1. The stages after
 placement were added while the run went on, and three were mended on the
 way: the routing stage stopped after a clean route on an unreadable wire
 length, which is now read from the router's layer report (its routed

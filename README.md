@@ -27,8 +27,8 @@ global routing is `runs/signoff_1_congestion.png`.
 Figures come from the runs in `runs/`, and the run table
 (`runs/runs.rst`) gives the commit of each. Run signoff-1 is the frozen RTL
 built to GDS by make from an empty build folder over commits 6d05d92 to
-7065dce, with the sign-off run and the own checks at commit 7065dce plus
-the mended routing report (`runs/signoff_1.rst`). The design is not signed
+d7831a1, with the sign-off run and the own checks at commit d7831a1
+(`runs/signoff_1.rst`). The design is not signed
 off. The level is flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
