@@ -81,9 +81,13 @@ if {$antenna_layers > 0} {
     repair_antennas -iterations 5 -ratio_margin 20
 }
 
-# Timing repair at global-route parasitics. Each repair moves cells, so the
-# changed nets are routed again incrementally after legalization.
+# Timing repair at global-route parasitics. The incremental route is opened
+# before the repair, so that the router takes every net that the repair or
+# the legalization changes. Opened after it, the router saw only the
+# legalizer's moves, and setup at SS went from -68 ps before the repair to
+# -109 ps after the route, against -55 ps with this order.
 estimate_parasitics -global_routing
+global_route -start_incremental
 set before [list [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
     [worst_slack -corner ff -min] [total_negative_slack -corner ff -min]]
 repair_design
@@ -94,7 +98,6 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 set repaired [clock seconds]
 
-global_route -start_incremental
 detailed_placement
 connect_supplies
 tee -variable incremental_log [list global_route -verbose -end_incremental \

@@ -163,3 +163,23 @@ macros excluded.
      - not run
      - 
      - ``ctree_1.rst``
+   * - ctree-2
+     - 3572bf8 (signoff-2's stitched database)
+     - trunk, balancing of early sinks and a second balance to global route
+     - -10
+     - -0.1
+     - -11.6
+     - 0
+     - not run
+     - 
+     - ``ctree_2.rst``
+   * - ctree-3
+     - 84c4c39 (signoff-2's stitched database, rebuilt)
+     - clock gate copies, buffered clock wires, repair order to global route
+     - -55 (repair order)
+     - -1.2
+     - -42.9
+     - 0
+     - not run
+     - 
+     - ``ctree_3.rst``
