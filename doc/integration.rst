@@ -125,21 +125,22 @@ blocks, so the top balances its spine against these figures.
      - skew (ps)
      - run
    * - SS
-     - 342.5
-     - 68.7
-     - signoff-1
+     - 361.8
+     - 89.4
+     - signoff-2
    * - TT
-     - within both limits, figure not recorded
-     - within both limits, figure not recorded
-     - signoff-1
+     - 294.6
+     - 78.5
+     - signoff-2
    * - FF
-     - within both limits, figure not recorded
-     - within both limits, figure not recorded
-     - signoff-1
+     - 261.3
+     - 73.9
+     - signoff-2
 
-At SS the flops alone spread 68.7 ps, over the 60 ps that the plan gives
-them, and the earliest macro clock pin arrives 19.6 ps after the earliest
-flop. The top's tree should be balanced to the latency in the released
+These are the routed and extracted tree of run signoff-2, measured from the
+clock pin, and they miss the plan's 350 ps and 60 ps among the flops at SS.
+The earliest macro clock pin arrives 10.4 ps after the earliest flop at
+SS. The top's tree should be balanced to the latency in the released
 Liberty views, which come from the routed and extracted block, and not to
 figures of an earlier stage.
 
@@ -200,9 +201,9 @@ In scan shift all ``core_clk`` ports are held to half the 10 ns period,
 driving each input and a 5 fF load on each output. From run signoff-2 on,
 the flow puts a ``BUFx4_ASAP7_75t_L`` at every port that switches, except
 the two clocks, whose pins drive the roots of their trees (727 buffers in
-that run). Run signoff-1 still had 90 ports without one, and in it the
-registers on port paths lay within 28.9 ps of the mean arrival that the
-budgets count from.
+that run). In signoff-2 sign-off found no port without its buffer, and the
+registers on port paths lay within 29.0 ps of the mean arrival that the
+budgets count from at SS (36.2 ps at FF, against 42.1 ps allowed).
 
 Resets
 ------
@@ -510,16 +511,16 @@ in their Liberty. All drop figures are estimates for that reason.
      - 2.88%
      - ir-1
    * - current grid
-     - sign-off's ``ir`` check
-     - not run yet
-     - not run yet
+     - sign-off's ``ir`` check, 227.5 mW
+     - 2.72%
+     - 2.89%
      - signoff-2
 
 The specification allows 3% on each rail, and in a hierarchy the levels'
 drops add. The grid was sized for 2.5%, which would have left half a
-percent for the top's share. The estimate misses that budget, so until
-signoff-2 judges the grid the top's share is at most 0.40% on ``VDD`` and
-0.12% on ``VSS`` (2.8 mV and 0.8 mV at 0.7 V).
+percent for the top's share. Sign-off's figures miss that budget, so the
+top's share is at most 0.28% on ``VDD`` and 0.11% on ``VSS`` (2.0 mV and
+0.8 mV at 0.7 V).
 
 Routing over the block and keep-outs
 ------------------------------------

@@ -121,10 +121,11 @@ Figures
 
 Each row is a target of the specification. The figure comes from the run
 named beside it, and the commit is the one that the run's figures were
-taken at. Run signoff-1 is the frozen RTL built to GDS over commits 6d05d92
-to d7831a1, with its sign-off run and own checks at d7831a1. Run ir-1 is
-the project's own drop estimate of the current grid on signoff-1's
-placement. Run eco-b-1 is Revision B's ECO on signoff-1's final database,
+taken at. Run signoff-2 is the frozen RTL built by make from an empty build
+folder at commit 3572bf8 to detailed routing, with the final stage, the
+sign-off run and the own checks made at 84c4c39 from the routed database
+without the timing ECO, whose incremental route did not finish. Run
+eco-b-1 is Revision B's ECO on signoff-1's final database,
 stopped before its incremental route. Figures that rest on the SRAMs'
 typical-only models or on their estimated 3 mW are estimates.
 
@@ -137,80 +138,76 @@ typical-only models or on their estimated 3 mW are estimates.
      - commit
    * - throughput, at most 1,700 cycles a block
      - 1,394 cycles (bench ``test=workload``)
-     - signoff-1
-     - d7831a1
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - about 50,000 instances (estimate), at most 100,000
-     - 79,802 synthesized, 89,786 routed
-     - signoff-1
-     - d7831a1
+     - 79,802 synthesized, 97,177 routed (taps included)
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - setup at 1.188 GHz at SS with 25 ps uncertainty
-     - -70.7 ps in func (61 endpoints, TNS -1.35 ns), +659.0 ps in shift
-     - signoff-1
-     - d7831a1
+     - -193.9 ps in func without the ECO (278 endpoints, TNS -13.7 ns)
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - hold in both modes at all corners, FF included, with 10 ps uncertainty
-     - +0.04 ps at FF
-     - signoff-1
-     - d7831a1
+     - -43.0 ps at FF without the ECO, on one spare flop's scan input
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - ring at 100 MHz, asynchronous
      - crossings check passed
-     - signoff-1
-     - d7831a1
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - port budgets on the west, east and south edges
-     - constraint checks passed, port registers within 28.9 ps of the mean arrival
-     - signoff-1
-     - d7831a1
+     - constraint checks passed, port registers within 29.0 ps of the mean arrival at SS
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - clock insertion at most 350 ps, skew at most 80 ps
-     - 342.5 ps and 68.7 ps at SS, within both at TT and FF
-     - signoff-1
-     - d7831a1
+     - 361.8 ps and 89.4 ps at SS, 294.6 and 78.5 ps at TT, 261.3 and 73.9 ps at FF
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - SLVT at most 25% of cells
-     - 9.49%
-     - signoff-1
-     - d7831a1
+     - 7.28%
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - outline 1.5:1, long side east-west, die area at most 35,650 um2
      - 1.4968, 35,618.1 um2
-     - signoff-1
-     - d7831a1
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - 52% starting utilization with spares
      - 52.25%
-     - signoff-1
-     - d7831a1
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - signals on M1 to M7, M8 and M9 for power
      - routing check passed
-     - signoff-1
-     - d7831a1
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - static IR drop at most 3% per rail
-     - 14.5% on VDD and 12.4% on VSS at 226 mW
-     - signoff-1
-     - d7831a1
-   * - static IR drop, current grid
-     - 2.60% on VDD and 2.88% on VSS, own estimate
-     - ir-1
-     - 368b639
+     - 2.72% on VDD and 2.89% on VSS at 227.5 mW
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - slew, capacitance and fanout, a buffer at each port
-     - one tie net at 62.9 ns of slew, 90 ports without a buffer
-     - signoff-1
-     - d7831a1
+     - 294 pins over the slew limit at SS without the ECO, every port buffered
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - spares at least 2% of cell area, one in every 25 um square
-     - 2.30%, 52 of 52 squares
-     - signoff-1
-     - d7831a1
+     - 2.27%, 52 of 52 squares
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - full scan, shift at 100 MHz
      - 16 chains (736 or 737 flops, and 73 on ``ring_clk``) shift their patterns
-     - signoff-1
-     - d7831a1
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - routing, DRC, LVS and antennas clean
      - clean, 0 router violations
-     - signoff-1
-     - d7831a1
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - equivalence and gate simulation
      - passed
-     - signoff-1
-     - d7831a1
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - coverage and mutants at sign-off's bars
-     - 99.8% of lines and 99.4% of branches, 93% and 90% of mutants killed (4 survivors)
-     - signoff-1
-     - d7831a1
+     - 99.8% of lines and 99.4% of branches, 93% and 90% of mutants killed
+     - signoff-2
+     - 3572bf8, 84c4c39
    * - Revision B, at most 30 spare gates for each change
      - 16 gates for the tie-break, 10 gates and 3 flops for the clamp flag
      - eco-b-1

@@ -183,3 +183,13 @@ macros excluded.
      - not run
      - 
      - ``ctree_3.rst``
+   * - signoff-2
+     - 3572bf8 (rebuilt from an empty build folder), final and sign-off at 84c4c39 without the ECO
+     - GDS and a full sign-off run, timing ECO not finished
+     - -194
+     - -13.7
+     - -43.0
+     - 0
+     - 0
+     - 12,990
+     - ``signoff_2.rst``

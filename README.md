@@ -15,43 +15,46 @@ floorplan). `doc/integration.rst` says what the chip top must provide, and
 `doc/design_review.rst` keeps the review findings with the test or run that
 covers each.
 
-![routed layout](runs/signoff_1.png)
+![routed layout](runs/signoff_2.png)
 
-The picture is the routed design of run signoff-1: twelve window banks in
+The picture is the routed design of run signoff-2: twelve window banks in
 the west, the four source banks in a column and the four table banks in the
 east, and the filters and SATD between them. Its congestion map after
-global routing is `runs/signoff_1_congestion.png`.
+global routing is `runs/signoff_2_congestion.png`, and its drop maps are
+`runs/signoff_2_drop_vdd.png` and `runs/signoff_2_drop_vss.png`.
 
 ## Targets and results
 
 Figures come from the runs in `runs/`, and the run table
-(`runs/runs.rst`) gives the commit of each. Run signoff-1 is the frozen RTL
-built to GDS by make from an empty build folder over commits 6d05d92 to
-d7831a1, with the sign-off run and the own checks at commit d7831a1
-(`runs/signoff_1.rst`). The design is not signed
-off. The level is flat, so sign-off's timing is the flat timing.
+(`runs/runs.rst`) gives the commit of each. Run signoff-2 is the frozen RTL
+built by make from an empty build folder at commit 3572bf8 to detailed
+routing. Its timing ECO did not finish, so the final stage, the GDS, the
+sign-off run and the own checks were made from the routed database without
+the ECO, with the flow files of that commit (`runs/signoff_2.rst`). The
+design is not signed off. The level is flat, so sign-off's timing is the
+flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, cycles between results | at most 1,700 | 1,394 | bench `test=workload` |
-| instances | about 50,000 (estimate), ceiling 100,000 | 79,802 synthesized, 89,786 cells routed | signoff-1 |
-| starting utilization, spares included | 52% | 52.25% (core 225.5 x 150.7 um) | signoff-1, own check |
-| outline | 1.5:1, long side east-west | 1.497 | signoff-1 |
+| instances | about 50,000 (estimate), ceiling 100,000 | 79,802 synthesized, 97,177 cells routed (taps included) | signoff-2 |
+| starting utilization, spares included | 52% | 52.25% (core 225.5 x 150.7 um) | signoff-2, own check |
+| outline | 1.5:1, long side east-west | 1.497 | signoff-2 |
 | region density before the tree | at most 65% | at most 60.6% planned, 53.2% placed | signoff-1 |
 | core clock at SS, placed | WNS at least -42 ps | -40 ps (TNS -4.0 ns) | signoff-1 |
-| setup at SS, routed | slack at least 0 | **-70.7 ps** (61 endpoints, TNS -1.35 ns) | signoff-1, sign-off |
-| hold, every mode and corner | slack at least 0 | +0.04 ps at FF (shift and func) | signoff-1, sign-off |
-| clock insertion, skew | 350 ps, 80 ps, flops 60 ps, macro lead 20 ps | 342.5, 68.7, **68.7**, -19.6 ps at SS | signoff-1, own check |
-| hold cells after the tree | 6,000 to 9,000 | 6,164 | signoff-1 |
-| static IR drop | 3% per rail | **14.5% VDD, 12.4% VSS** at 226 mW | signoff-1, sign-off |
-| slew, port buffers | Liberty's and the SDC's | **one tie net over its limit, 90 ports unbuffered** | signoff-1, sign-off |
-| routing, DRC, LVS, antennas | clean | clean (0 router violations) | signoff-1, sign-off |
-| equivalence, gate simulation | pass | pass | signoff-1, sign-off |
-| spares | at least 2% of cell area, one in every 25 um square | 2.30% of the routed cell area, 52 of 52 squares | signoff-1, own check |
-| scan chains | 15 core chains within 5%, one ring chain | 736 or 737 flops, 73 on `ring_clk`, all shift | signoff-1, own check |
-| SLVT share | at most 25% of cells | 9.5% | signoff-1, own check |
-| mutants | sign-off's bar | 93% and 90%, 4 survivors | signoff-1, `doc/design_review.rst` P6 |
-| coverage | 90% lines and branches | 99.8% and 99.4% | signoff-1 |
+| setup at SS, routed | slack at least 0 | **-193.9 ps** (278 endpoints, TNS -13.7 ns), without the ECO | signoff-2, sign-off |
+| hold, every mode and corner | slack at least 0 | **-43.0 ps at FF** (one spare flop's scan input), without the ECO | signoff-2, sign-off |
+| clock insertion, skew | 350 ps, 80 ps, flops 60 ps, macro lead 20 ps | **361.8, 89.4, 89.4**, -10.4 ps at SS | signoff-2, own check |
+| hold cells after the tree | 6,000 to 9,000 | 6,008, and 428 at global route | signoff-2 |
+| static IR drop | 3% per rail | 2.72% VDD, 2.89% VSS at 227.5 mW | signoff-2, sign-off |
+| slew, port buffers | Liberty's and the SDC's | **294 pins over the slew limit at SS** (46 at TT and FF), every port buffered | signoff-2, sign-off |
+| routing, DRC, LVS, antennas | clean | clean (0 router violations) | signoff-2, sign-off |
+| equivalence, gate simulation | pass | pass | signoff-2, sign-off |
+| spares | at least 2% of cell area, one in every 25 um square | 2.27% of the routed cell area, 52 of 52 squares | signoff-2, own check |
+| scan chains | 15 core chains within 5%, one ring chain | 736 or 737 flops, 73 on `ring_clk`, all shift | signoff-2, own check |
+| SLVT share | at most 25% of cells | 7.28% | signoff-2, own check |
+| mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-2 |
+| coverage | 90% lines and branches | 99.8% and 99.4% | signoff-2 |
 
 Misses are in bold. Paths through the macros rest on their typical-only
 timing views and are estimates.
@@ -69,29 +72,35 @@ and detailed routing, the timing ECO, fill and GDS run from make, and
 the placed and stitched design to the floorplan, scan, macro, supply and
 constraint checks, runs the early sign-off, and shows every own check
 failing on a damaged input.
+In run signoff-2, sign-off passes the static drop on both rails, the port
+buffers, DRC, LVS, routing, equivalence, gate simulation, crossings, the
+port skew, coverage and mutants.
 
-Open: neither level is signed off. The figures in the table are from run
-signoff-1 (the last full sign-off) unless a row names run signoff-2, which
-builds the closure flow (denser grid, port buffers, one tie a load, LVT
-first, the ECO in the chain) and had reached detailed routing when these
-figures were taken. Every open item stands in `signoff/pending` with its
-latest figure:
+Open: neither level is signed off. Run signoff-2's sign-off without the
+timing ECO ended SIGNOFF FAIL, and every open item stands in
+`signoff/pending` with its figure:
 
-* `core_clk`'s tree misses the plan's limits at SS once routed (358.6 ps
-  insertion and 79.2 ps flop skew at global route in signoff-2), and the
-  skew costs the worst setup paths about 60 ps. The cause and a trunk trial
-  that did not meet the limits are in `runs/ctree_1.rst`.
-* Setup at SS: -108.8 ps at signoff-2's global route, hold at FF -53.7 ps,
-  left to the timing ECO after routing.
-* The static drop of the denser grid is 2.60% and 2.88% in the own estimate
-  on signoff-1's placement (`runs/ir_1.rst`) and is not yet judged by
-  sign-off. The slew of the tie cells and the port buffers are built in
-  signoff-2 (1,127 ties, 727 port buffers) and not yet judged either.
+* `core_clk`'s tree misses the plan's limits after routing (361.8 ps
+  insertion and 89.4 ps flop skew at SS). Run ctree-3 traced the growth at
+  global route to a few long upper-level clock nets. Clock gate copies met
+  every limit at the tree stage but not once routed, and no trial so far
+  meets them after routing (`runs/ctree_1.rst` to `runs/ctree_3.rst`).
+* Setup at SS is -193.9 ps and hold at FF -43.0 ps without the ECO. The
+  worst setup paths carry about 60 ps of clock skew. The ECO's repair
+  reached +6.9 ps and +2.8 ps in its own view, but its incremental route
+  went through the whole die and did not finish in the run. The
+  global-route repair is now judged after the router has taken its changes,
+  which gave -55.4 ps at global route in place of -108.8 ps on the same
+  tree, and the next full run starts from that.
+* 294 pins at SS miss the slew limit behind high-fanout buffers, which the
+  ECO's `repair_design` takes.
+* `runs/signoff.csv` still holds signoff-1's figures, so the record check
+  fails until the closing run renews it.
 * Revision B's tie path misses setup by 37 ps before routing
-  (`runs/eco_b_2.rst`), since a spare flop is RVT and hangs on a free-running
-  leaf, and its ECO has not yet run on a routed Revision A. Its sign-off,
-  the GDS comparison below V1 and both levels' views wait for that.
-* `signoff run --release` has not been run.
+  (`runs/eco_b_2.rst`), since a spare flop is RVT and hangs on a
+  free-running leaf, and its ECO has not yet run on a routed Revision A.
+  Its sign-off, the GDS comparison below V1, both levels' views and
+  `signoff run --release` wait for that.
 
 ## Tools
 
