@@ -383,9 +383,9 @@ turnaround cycle stays in reserve.
 Hold is met at FF with 10 ps of uncertainty, and inputs have a minimum
 external delay of 0. Each macro input needs about 65 ps of hold there, less
 the macros' clock lead, so the hold buffers cluster in the pin channels. HB
-delay cells are allowed there to save area. LVT cells come first, RVT
-serves the spares and paths with slack, and SLVT may take at most 25% of
-the cells.
+delay cells are allowed there to save area. LVT cells come first, for the
+logic and the spares alike, RVT serves the spares' tie cells and paths with
+slack, and SLVT may take at most 25% of the cells.
 
 Revision B provisions
 ---------------------
@@ -506,10 +506,11 @@ for the flag, within the specification's 30 gates for each change. All
 flops sit on their clock's free-running leaves, where the spare flops were
 placed. The tie key takes six flops a bit because it starts the compare's
 carry chain. Each tracker's compare gets its own copy near it, and one more
-copy feeds the five load muxes, which have time to spare. A spare flop is
-an RVT SDFHx1, about 35 ps slower than the LVT flops that drive the
-sequence number in A, and a single copy for all five trackers left the
-worst tie path 37 ps further behind (run eco-b-2).
+copy feeds the five load muxes, which have time to spare. In run eco-b-2
+the spare flops were RVT SDFHx1, about 35 ps slower than the LVT flops
+that drive the sequence number in A, and the worst tie path missed setup
+by 37 ps before routing. The spares have since taken the logic's LVT
+threshold, from run signoff-3 on.
 
 RTL freeze
 ----------

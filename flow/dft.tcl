@@ -123,7 +123,7 @@ if {[llength $squares] == 0} {
     error "no placeable square found"
 }
 
-# One set of spares, RVT, as pairs of master and count. A cluster holds
+# One set of spares, at the logic's own threshold, as pairs of master and count. A cluster holds
 # three or four sets, so that the spares come to the specification's 2% of
 # the cell area even after the tree and the repairs that are still to come,
 # which have added up to a quarter of the area in earlier runs.
@@ -142,10 +142,17 @@ set cluster_set {
     BUFx2 1
     BUFx4 1
 }
-set spare_vt R
+# Spares take the primary threshold that the logic takes before the
+# placement repair. With RVT spares, Revision B's tie key missed setup at SS
+# by 37 ps before routing (run eco-b-2), an RVT spare flop being the
+# slowest stage of its path.
+set spare_vt $primary_vt
 set growth_allowance 1.25
 set ring_flop_count 4
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_$spare_vt]
+# The spares' ties stay RVT, apart from the logic's LVT ties, which the
+# one-tie-a-load repair below splits
+set spare_tie_vt R
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_$spare_tie_vt]
 set tie_fanout 16
 set scan_enable_fanout 32
 set set_area 0.0
@@ -157,7 +164,7 @@ foreach {cell count} $cluster_set {
     set set_area [expr {$set_area + $count * [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 if {$tie_master eq "NULL"} {
-    error "missing tie master TIELOx1_ASAP7_75t_$spare_vt"
+    error "missing tie master TIELOx1_ASAP7_75t_$spare_tie_vt"
 }
 set target_area [expr {$spare_fraction * $growth_allowance * $placed_area / (1.0 - $spare_fraction)}]
 set total_sets [expr {max([llength $squares], int(ceil($target_area / $set_area)))}]

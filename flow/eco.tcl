@@ -30,7 +30,9 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_elect
 global_route -start_incremental
 set cells_before_design [llength [$block getInsts]]
 set design_error ""
-if {[catch {repair_design} message]} {
+# A margin of 10% inside the slew and load limits, for what the final
+# extraction of the rerouted nets adds
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
     set design_error $message
 }
 set design_cells [expr {[llength [$block getInsts]] - $cells_before_design}]
@@ -42,6 +44,11 @@ set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 # rebuffering failed on nets without estimates, so setup is mended by sizes
 # and swaps alone
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_buffering -max_passes 50
+
+# Hold endpoints that the repair leaves, each with a delay cell of its own
+source flow/eco_hold.tcl
+set delay_margin 3
+lassign [mend_hold_leftovers $delay_margin] delay_cells delay_log unmended
 
 # Only new and resized cells may move. A neighbour moved by legalization
 # kept its old wires while its pins changed place, which left a pin
@@ -119,6 +126,14 @@ puts $report "before: setup ss wns [format %.1f [lindex $before 0]] tns [format 
     hold ff wns [format %.1f [lindex $before 2]] tns [format %.1f [lindex $before 3]] (routed, extracted)"
 puts $report "design repair: $design_cells cells added[expr {$design_error eq "" ? "" : ", stopped: $design_error"}]"
 puts $report "hold cells added: $hold_cells (margin $hold_margin ps)"
+puts $report "delay cells at pins that the hold repair left: $delay_cells"
+foreach line $delay_log {
+    puts $report "  $line"
+}
+puts $report "hold pins left unmended: [llength $unmended]"
+foreach line $unmended {
+    puts $report "  $line"
+}
 puts $report "cells added, resized or moved: $touched_cells"
 puts $report "nets of pins without access in an earlier attempt: $access_pins"
 puts $report "nets routed again: [dict size $touched]"

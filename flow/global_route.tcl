@@ -90,12 +90,25 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set before [list [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
     [worst_slack -corner ff -min] [total_negative_slack -corner ff -min]]
-repair_design
-repair_timing -setup -setup_margin 0
+# Margins against what extraction adds. In run signoff-2, 112 pins missed
+# the 320 ps slew limit at SS at global route and 294 once extracted, and
+# setup lost 85 ps between global route and extraction. Setup is repaired
+# to 20 ps of slack, the least margin the closure plan allows for detailed
+# routing; slew and load to 15% inside their limits.
+set slew_margin 15
+set setup_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
 set hold_margin 10
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+# The timing repair's buffers and sizes can leave slew misses of their own,
+# as the window read select's BUFx2 driving 32 loads over 30 um was in run
+# signoff-2, so slew and load are repaired once more at the end.
+set cells_before_closing [llength [$block getInsts]]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set closing_cells [expr {[llength [$block getInsts]] - $cells_before_closing}]
 set repaired [clock seconds]
 
 detailed_placement
@@ -114,6 +127,8 @@ puts $report "overflow after repair: $overflow"
 puts $report "antenna rules in the technology: $antenna_layers layers"
 puts $report "clock nets at double spacing: $clock_nets"
 puts $report "hold cells added: $hold_cells (margin $hold_margin ps)"
+puts $report "setup margin: $setup_margin ps, slew and load margin: $slew_margin%"
+puts $report "cells added by the closing slew repair: $closing_cells"
 puts $report "before repair: setup ss wns [format %.1f [lindex $before 0]] tns [format %.1f [lindex $before 1]],\
     hold ff wns [format %.1f [lindex $before 2]] tns [format %.1f [lindex $before 3]]"
 puts $report "after repair: setup ss wns [format %.1f [worst_slack -corner ss -max]] tns [format %.1f [total_negative_slack -corner ss -max]],\
