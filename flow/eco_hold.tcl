@@ -10,16 +10,36 @@
 proc hold_misses {margin} {
     set misses [dict create]
     foreach corner {ss tt ff} {
-        foreach end [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$margin * 1e-12}] \
+        foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
                 -group_path_count 500 -endpoint_path_count 1] {
             set pin [get_full_name [get_property $end endpoint]]
-            set slack [expr {[get_property $end slack] * 1e12}]
+            set slack [get_property $end slack]
             if {![dict exists $misses $pin] || [dict get $misses $pin] > $slack} {
                 dict set misses $pin $slack
             }
         }
     }
     return $misses
+}
+# Slacks come in the libraries' unit, ps.
+# One lib cell of a delay cell size, from the first corner's library
+proc delay_cell {size} {
+    set cells [get_lib_cells */HB${size}xp67_ASAP7_75t_R]
+    if {[llength $cells] == 0} {
+        error "no delay cell HB${size}xp67_ASAP7_75t_R"
+    }
+    return [lindex $cells 0]
+}
+# A delay cell takes another size in the database, which the timer follows
+proc swap_delay_cell {name size} {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "cannot size delay cell $name to HB${size}xp67_ASAP7_75t_R"
+    }
+    if {![$inst swapMaster $master]} {
+        error "delay cell $name did not take HB${size}xp67_ASAP7_75t_R"
+    }
 }
 proc pin_slacks {pin} {
     set pin_object [get_pins $pin]
@@ -28,11 +48,11 @@ proc pin_slacks {pin} {
     foreach corner {ss tt ff} {
         set end [find_timing_paths -path_delay min -corner $corner -to $pin_object -group_path_count 1]
         if {$end ne ""} {
-            set hold [expr {min($hold, [get_property $end slack] * 1e12)}]
+            set hold [expr {min($hold, [get_property $end slack])}]
         }
         set end [find_timing_paths -path_delay max -corner $corner -to $pin_object -group_path_count 1]
         if {$end ne ""} {
-            set setup [expr {min($setup, [get_property $end slack] * 1e12)}]
+            set setup [expr {min($setup, [get_property $end slack])}]
         }
     }
     return [list $hold $setup]
@@ -51,9 +71,10 @@ proc mend_hold_leftovers {delay_margin} {
         set mended 0
         for {set chain 1} {$chain <= 3 && !$mended} {incr chain} {
             lassign [pin_slacks $pin] hold setup
-            set name eco_hold_delay_[incr delay_serial]
-            insert_buffer -buffer_cell [get_lib_cells HB1xp67_ASAP7_75t_R] -load_pins [get_pins $load] \
-                -buffer_name $name -net_name ${name}_net
+            # insert_buffer makes the name unique with a suffix of its own
+            set base eco_hold_delay_[incr delay_serial]
+            set name [get_full_name [insert_buffer -buffer_cell [delay_cell 1] -load_pins [get_pins $load] \
+                -buffer_name $base -net_name ${base}_net]]
             set kept 1
             lassign [pin_slacks $pin] hold_after setup_after
             if {$setup_after < 0 && $setup_after < $setup} {
@@ -64,11 +85,10 @@ proc mend_hold_leftovers {delay_margin} {
                 if {!$kept || $hold_after >= $delay_margin} {
                     break
                 }
-                set cell [get_cells $name]
-                replace_cell $cell [get_lib_cells HB${size}xp67_ASAP7_75t_R]
+                swap_delay_cell $name $size
                 lassign [pin_slacks $pin] hold_size setup_size
                 if {$setup_size < 0 && $setup_size < $setup} {
-                    replace_cell $cell [get_lib_cells HB[expr {$size - 1}]xp67_ASAP7_75t_R]
+                    swap_delay_cell $name [expr {$size - 1}]
                     lassign [pin_slacks $pin] hold_after setup_after
                     break
                 }

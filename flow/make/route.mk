@@ -10,6 +10,10 @@ final: $(BUILD)/final.odb $(foreach corner,ss tt ff,$(REPORTS)/timing_final_$(co
 gds: $(BUILD)/final.gds
 
 ROUTE_COMMON := $(FLOW_COMMON) flow/corner.tcl
+# Detailed routing and the ECO's incremental route take a thread count of
+# their own, pinned like THREADS, since they are most of the run's time
+ROUTE_THREADS ?= $(THREADS)
+ROUTE_OPENROAD = openroad -exit -no_init -threads $(ROUTE_THREADS)
 $(STAMPS)/cts.sha256: $(BUILD)/6_dft.odb flow/cts.tcl $(ROUTE_COMMON)
 $(STAMPS)/grt.sha256: $(BUILD)/7_cts.odb flow/global_route.tcl flow/route_layers.tcl $(ROUTE_COMMON)
 $(STAMPS)/route.sha256: $(BUILD)/8_grt.odb flow/detail_route.tcl $(ROUTE_COMMON)
@@ -26,7 +30,7 @@ $(BUILD)/8_grt.odb: $(STAMPS)/grt.sha256
 	@test -s $@
 
 $(BUILD)/9_route.odb: $(STAMPS)/route.sha256
-	$(call run,9_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run,9_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
 	@test -s $@
 
 # Parasitics of the routed wires for the timing ECO, which repairs what
@@ -48,7 +52,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha256
 	    log=$(LOGS)/10_eco_$$attempt.log; \
 	    echo "10_eco: attempt $$attempt started"; \
 	    start=$$(date +%s); \
-	    if env ECO_ACCESS_PINS=$(ECO_ACCESS_PINS) $(OPENROAD) flow/eco.tcl > $$log 2>&1; then \
+	    if env ECO_ACCESS_PINS=$(ECO_ACCESS_PINS) $(ROUTE_OPENROAD) flow/eco.tcl > $$log 2>&1; then \
 	        cp $$log $(LOGS)/10_eco.log; \
 	        echo "10_eco: done in $$(( $$(date +%s) - start )) s at attempt $$attempt"; \
 	        exit 0; \

@@ -126,7 +126,9 @@ does not contain. Only its verdict SIGNOFF PASS counts as signed off.
 
 `make` keeps every stage's checkpoint under `build/amaryllis/` and reruns a
 stage only when the content of its inputs changes. Runs pin their thread
-count (`THREADS`, 4 by default).
+count (`THREADS`, 4 by default, and `ROUTE_THREADS` for detailed routing and
+the ECO's route, `THREADS` by default). Run signoff-3 was made with
+`THREADS=8 ROUTE_THREADS=12`.
 
 ## Own checks
 
