@@ -212,23 +212,23 @@ of the routed design, and from Revision B's late changes.
    * - C1
      - Setup at SS after routing was -70.7 ps, worst from ``u_window_read.read_select`` to ``seg_half6``. Placement ended at -40 ps and global routing at -35 ps, so the estimates were optimistic against extraction and the placed design had no margin.
      - high
-     - The global-route layer RC is raised 7% and the placement wire resistance set to the M2 and M3 mean, from a net-by-net comparison with extraction. Every RVT gate takes its LVT twin before the placement repair, which keeps 20 ps of margin. The window read path is not yet changed in the RTL. The global-route repair now opens the incremental route first, so that the router takes its changes (-108.8 to -55.4 ps at global route on signoff-2's tree). Open: signoff-2 reached +8.5 ps at placement, -108.8 ps at global route and -193.9 ps at sign-off without the ECO, about 60 ps of it clock skew (C6).
-     - ``runs/rc_1.rst``, ``runs/ctree_3.rst``, ``runs/signoff_2.rst``
+     - The global-route layer RC is raised 7% and the placement wire resistance set to the M2 and M3 mean, from a net-by-net comparison with extraction. Every RVT gate takes its LVT twin before the placement repair, which keeps 20 ps of margin. The window read path is not yet changed in the RTL. The global-route repair now opens the incremental route first, so that the router takes its changes, and repairs to 20 ps of setup margin. The timing ECO sizes the last paths on the extracted parasitics. Signoff-3 reached +8.5 ps at placement, -43.0 ps at global route, -111.0 ps once routed and +0.4 ps at sign-off after the ECO: closed.
+     - ``runs/rc_1.rst``, ``runs/ctree_3.rst``, ``runs/signoff_3.rst``
    * - C2
      - The timing ECO was not in the chain, because its incremental route stopped on DRT-1231 at a scan pin that it had not touched.
      - high
      - Unchanged cells are locked around the ECO's legalization, and the make rule reroutes the nets of pins reported without access, up to three attempts. The ECO is the stage between detailed routing and the final stage, and it repairs slew and load before hold and setup.
-     - ``runs/eco_1.rst`` (0 violations at the second attempt on signoff-1's database). In signoff-2 it repaired to +6.9 ps setup and +2.8 ps hold in its own view, but its incremental route went through the whole die and was stopped unfinished after 38 minutes (``runs/signoff_2.rst``). Open.
+     - ``runs/eco_1.rst`` (0 violations at the second attempt on signoff-1's database), ``runs/signoff_3.rst``: in signoff-3 the stage ran from ``make signoff-a``, repaired -111.0 to +6.6 ps setup with 252 hold buffers and one delay cell, and its route (3,853 s at twelve threads) ended with 0 violations at the first attempt. Closed.
    * - C3
      - Static drop was 14.5% on VDD and 12.4% on VSS at the source banks' supply pins, against 3% per rail. Narrow M5 straps were the only path into each macro's M4 stripes, with few V5 cuts and no M7 strap near.
      - high
      - Macro-grid M5 and M6 straps, densely cut and tied into the core's M7, and core M6 to M9 straps every 5.4 um. The own estimate, which reads signoff-1's drop within 0.02%, gives 2.60% and 2.88% with the same feed points.
-     - ``runs/ir_1.rst``, ``runs/signoff_2.rst`` (sign-off's ``ir`` check passes at 2.72% and 2.89%).
+     - ``runs/ir_1.rst``, ``runs/signoff_2.rst`` (sign-off's ``ir`` check passes at 2.72% and 2.89%), ``runs/signoff_3.rst``: 2.72% on VDD but 3.03% on VSS at a macro clock buffer by the top edge. Open.
    * - C4
      - One TIEHI cell drove every macro's write mask and five SETN pins across the die (62.9 ns of slew).
      - medium
      - One tie cell for each load, placed beside it (1,127 in signoff-2).
-     - ``runs/signoff_2.rst``. The tie slew is gone at sign-off. Open: 294 other pins at SS miss the slew limit without the ECO.
+     - ``runs/signoff_2.rst``, ``runs/signoff_3.rst``. The tie slew is gone at sign-off, and with the repair 15% inside the limits at global route and 10% in the ECO no pin misses the slew limit in signoff-3. Closed.
    * - C5
      - 90 ports met logic with no buffer between.
      - medium
@@ -237,13 +237,13 @@ of the routed design, and from Revision B's late changes.
    * - C6
      - ``core_clk`` flop skew at SS was 68.7 ps after routing against the plan's 60 ps, since the tree was balanced on placement parasitics.
      - high
-     - A double-width clock rule proved illegal on the layers' width tables and is now spacing only. The tree's late sinks are the large gated units' flops behind relocated clock gates, and a trunk to the registers' centroid brings insertion under 350 ps but not the skew. Clock gate copies meet every limit at the tree stage but not once routed, since the growth at global route sits on a few long upper-level clock nets. Open: 361.8 ps and 89.4 ps at SS after routing in signoff-2.
-     - ``runs/ctree_1.rst``, ``runs/ctree_2.rst``, ``runs/ctree_3.rst``, ``runs/signoff_2.rst``
+     - A double-width clock rule proved illegal on the layers' width tables and is now spacing only. The tree's late sinks are the large gated units' flops behind relocated clock gates, and a trunk to the registers' centroid brings insertion under 350 ps but not the skew. Clock gate copies meet every limit at the tree stage but not once routed, since the growth at global route sits on a few long upper-level clock nets. Clock nets on M5 to M7 only made the tree slower (run ctree-4). Open: 362.1 ps insertion and 83.0 ps flop skew at SS after routing in signoff-3, with the latest sinks over 350 ps at the tree stage.
+     - ``runs/ctree_1.rst`` to ``runs/ctree_4.rst``, ``runs/signoff_3.rst``
    * - C7
      - Hold at FF was +0.04 ps, so any later change could break it.
      - medium
-     - The ECO repairs hold with a 10 ps margin before setup. Open: signoff-2 without the ECO misses hold by 43.0 ps at FF, on one spare flop's scan input.
-     - ``runs/signoff_2.rst``
+     - The ECO repairs hold with a 10 ps margin before setup, and gives any pin that it leaves under 3 ps a delay cell of its own. Open: signoff-3 meets hold at SS and TT and misses by 0.2 ps at FF on one macro write-data pin, which the ECO's own view read as met; 6,528 hold cells in all.
+     - ``runs/signoff_3.rst``
    * - C8
      - Stale rows in the pending list made signoff-1 FAIL rather than OPEN.
      - low

@@ -125,22 +125,22 @@ blocks, so the top balances its spine against these figures.
      - skew (ps)
      - run
    * - SS
-     - 361.8
-     - 89.4
-     - signoff-2
+     - 362.1
+     - 90.2
+     - signoff-3
    * - TT
-     - 294.6
-     - 78.5
-     - signoff-2
+     - 299.4
+     - 83.5
+     - signoff-3
    * - FF
-     - 261.3
-     - 73.9
-     - signoff-2
+     - 270.0
+     - 82.5
+     - signoff-3
 
-These are the routed and extracted tree of run signoff-2, measured from the
-clock pin, and they miss the plan's 350 ps and 60 ps among the flops at SS.
-The earliest macro clock pin arrives 10.4 ps after the earliest flop at
-SS. The top's tree should be balanced to the latency in the released
+These are the routed and extracted tree of run signoff-3, after its timing
+ECO, measured from the clock pin, and they miss the plan's 350 ps at SS, its
+80 ps of skew at every corner and its 60 ps among the flops. The earliest
+macro clock pin arrives 7.4 ps after the earliest flop at SS. The top's tree should be balanced to the latency in the released
 Liberty views, which come from the routed and extracted block, and not to
 figures of an earlier stage.
 
@@ -515,6 +515,11 @@ in their Liberty. All drop figures are estimates for that reason.
      - 2.72%
      - 2.89%
      - signoff-2
+   * - current grid
+     - sign-off's ``ir`` check, 227.7 mW, after the timing ECO
+     - 2.72%
+     - 3.03%
+     - signoff-3
 
 The specification allows 3% on each rail, and in a hierarchy the levels'
 drops add. The grid was sized for 2.5%, which would have left half a

@@ -121,10 +121,10 @@ Figures
 
 Each row is a target of the specification. The figure comes from the run
 named beside it, and the commit is the one that the run's figures were
-taken at. Run signoff-2 is the frozen RTL built by make from an empty build
-folder at commit 3572bf8 to detailed routing, with the final stage, the
-sign-off run and the own checks made at 84c4c39 from the routed database
-without the timing ECO, whose incremental route did not finish. Run
+taken at. Run signoff-3 is the frozen RTL built by make from an empty build
+folder, at commit 4df3af4 to global routing and b99fcd7 after it, through
+the timing ECO, the final stage, the GDS, a full sign-off run and the own
+checks. Run
 eco-b-1 is Revision B's ECO on signoff-1's final database,
 stopped before its incremental route. Figures that rest on the SRAMs'
 typical-only models or on their estimated 3 mW are estimates.
@@ -138,76 +138,76 @@ typical-only models or on their estimated 3 mW are estimates.
      - commit
    * - throughput, at most 1,700 cycles a block
      - 1,394 cycles (bench ``test=workload``)
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - about 50,000 instances (estimate), at most 100,000
-     - 79,802 synthesized, 97,177 routed (taps included)
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - 79,802 synthesized, 97,496 routed (taps included)
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - setup at 1.188 GHz at SS with 25 ps uncertainty
-     - -193.9 ps in func without the ECO (278 endpoints, TNS -13.7 ns)
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - +0.4 ps in both modes after the timing ECO
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - hold in both modes at all corners, FF included, with 10 ps uncertainty
-     - -43.0 ps at FF without the ECO, on one spare flop's scan input
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - met at SS and TT, -0.2 ps at FF on one macro write-data pin
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - ring at 100 MHz, asynchronous
      - crossings check passed
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - port budgets on the west, east and south edges
-     - constraint checks passed, port registers within 29.0 ps of the mean arrival at SS
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - constraint checks passed, port skew 39.1 ps (sign-off's clocks check)
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - clock insertion at most 350 ps, skew at most 80 ps
-     - 361.8 ps and 89.4 ps at SS, 294.6 and 78.5 ps at TT, 261.3 and 73.9 ps at FF
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - 362.1 ps and 90.2 ps at SS, 299.4 and 83.5 ps at TT, 270.0 and 82.5 ps at FF
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - SLVT at most 25% of cells
-     - 7.28%
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - 7.78%
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - outline 1.5:1, long side east-west, die area at most 35,650 um2
      - 1.4968, 35,618.1 um2
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - 52% starting utilization with spares
      - 52.25%
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - signals on M1 to M7, M8 and M9 for power
      - routing check passed
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - static IR drop at most 3% per rail
-     - 2.72% on VDD and 2.89% on VSS at 227.5 mW
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - 2.72% on VDD and 3.03% on VSS at 227.7 mW
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - slew, capacitance and fanout, a buffer at each port
-     - 294 pins over the slew limit at SS without the ECO, every port buffered
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - met in both modes at every corner, every port buffered
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - spares at least 2% of cell area, one in every 25 um square
      - 2.27%, 52 of 52 squares
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - full scan, shift at 100 MHz
      - 16 chains (736 or 737 flops, and 73 on ``ring_clk``) shift their patterns
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - routing, DRC, LVS and antennas clean
      - clean, 0 router violations
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - equivalence and gate simulation
      - passed
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - coverage and mutants at sign-off's bars
      - 99.8% of lines and 99.4% of branches, 93% and 90% of mutants killed
-     - signoff-2
-     - 3572bf8, 84c4c39
+     - signoff-3
+     - 4df3af4, b99fcd7
    * - Revision B, at most 30 spare gates for each change
      - 16 gates for the tie-break, 10 gates and 3 flops for the clamp flag
      - eco-b-1

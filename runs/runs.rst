@@ -193,3 +193,67 @@ macros excluded.
      - 0
      - 12,990
      - ``signoff_2.rst``
+   * - signoff-3
+     - 4df3af4 to global route, b99fcd7 after it, from an empty build folder
+     - GDS and a full sign-off run with the timing ECO
+     - +0.4
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 13,031
+     - ``signoff_3.rst``
+   * - eco-b-3
+     - b99fcd7 (signoff-3's final database)
+     - Revision B's spare rewiring on LVT spares, not routed
+     - -8.7 (tie path)
+     - -0.12
+     - +19.8 (new paths)
+     - 
+     - not run
+     - 
+     - ``eco_b_3.rst``
+   * - ctree-4
+     - b99fcd7 (signoff-3's tree database)
+     - global route with the clock nets on M5 to M7, and on M6 and M7
+     - -230 (M5 to M7)
+     - -23.4
+     - -128.8
+     - 0 (M5 to M7); M6 and M7 stopped over capacity
+     - not run
+     - 
+     - ``ctree_4.rst``
+
+Added cells of the routed runs
+------------------------------
+
+Cells that the flow adds to the synthesized netlist, by class, against the
+ceiling of 100,000 cells (taps included, fill and decap cells not).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold
+     - port buffers
+     - tie cells
+     - tree
+     - spares
+     - ECO
+     - cells in all
+   * - signoff-2 (without the ECO)
+     - 6,436
+     - 727
+     - 1,127
+     - 1,625
+     - 2,344
+     - 
+     - 97,177
+   * - signoff-3
+     - 6,528 (252 of them and one delay cell in the ECO)
+     - 727
+     - 1,127
+     - 1,624
+     - 2,344
+     - 10 slew buffers, 26 cells resized
+     - 97,496

@@ -15,46 +15,45 @@ floorplan). `doc/integration.rst` says what the chip top must provide, and
 `doc/design_review.rst` keeps the review findings with the test or run that
 covers each.
 
-![routed layout](runs/signoff_2.png)
+![routed layout](runs/signoff_3.png)
 
-The picture is the routed design of run signoff-2: twelve window banks in
+The picture is the routed design of run signoff-3, after its timing ECO: twelve window banks in
 the west, the four source banks in a column and the four table banks in the
 east, and the filters and SATD between them. Its congestion map after
-global routing is `runs/signoff_2_congestion.png`, and its drop maps are
-`runs/signoff_2_drop_vdd.png` and `runs/signoff_2_drop_vss.png`.
+global routing is `runs/signoff_3_congestion.png`, and its drop maps are
+`runs/signoff_3_drop_vdd.png` and `runs/signoff_3_drop_vss.png`.
 
 ## Targets and results
 
 Figures come from the runs in `runs/`, and the run table
-(`runs/runs.rst`) gives the commit of each. Run signoff-2 is the frozen RTL
-built by make from an empty build folder at commit 3572bf8 to detailed
-routing. Its timing ECO did not finish, so the final stage, the GDS, the
-sign-off run and the own checks were made from the routed database without
-the ECO, with the flow files of that commit (`runs/signoff_2.rst`). The
-design is not signed off. The level is flat, so sign-off's timing is the
-flat timing.
+(`runs/runs.rst`) gives the commit of each. Run signoff-3 is the frozen RTL
+built by make from an empty build folder, at commit 4df3af4 to global
+routing and b99fcd7 after it, through the timing ECO, the final stage, the
+GDS, a full sign-off run and the own checks (`runs/signoff_3.rst`). The
+design is not signed off: two sign-off items and the own tree check miss.
+The level is flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, cycles between results | at most 1,700 | 1,394 | bench `test=workload` |
-| instances | about 50,000 (estimate), ceiling 100,000 | 79,802 synthesized, 97,177 cells routed (taps included) | signoff-2 |
-| starting utilization, spares included | 52% | 52.25% (core 225.5 x 150.7 um) | signoff-2, own check |
-| outline | 1.5:1, long side east-west | 1.497 | signoff-2 |
+| instances | about 50,000 (estimate), ceiling 100,000 | 79,802 synthesized, 97,496 cells routed (taps included) | signoff-3 |
+| starting utilization, spares included | 52% | 52.25% (core 225.5 x 150.7 um) | signoff-3, own check |
+| outline | 1.5:1, long side east-west | 1.497 | signoff-3 |
 | region density before the tree | at most 65% | at most 60.6% planned, 53.2% placed | signoff-1 |
-| core clock at SS, placed | WNS at least -42 ps | -40 ps (TNS -4.0 ns) | signoff-1 |
-| setup at SS, routed | slack at least 0 | **-193.9 ps** (278 endpoints, TNS -13.7 ns), without the ECO | signoff-2, sign-off |
-| hold, every mode and corner | slack at least 0 | **-43.0 ps at FF** (one spare flop's scan input), without the ECO | signoff-2, sign-off |
-| clock insertion, skew | 350 ps, 80 ps, flops 60 ps, macro lead 20 ps | **361.8, 89.4, 89.4**, -10.4 ps at SS | signoff-2, own check |
-| hold cells after the tree | 6,000 to 9,000 | 6,008, and 428 at global route | signoff-2 |
-| static IR drop | 3% per rail | 2.72% VDD, 2.89% VSS at 227.5 mW | signoff-2, sign-off |
-| slew, port buffers | Liberty's and the SDC's | **294 pins over the slew limit at SS** (46 at TT and FF), every port buffered | signoff-2, sign-off |
-| routing, DRC, LVS, antennas | clean | clean (0 router violations) | signoff-2, sign-off |
-| equivalence, gate simulation | pass | pass | signoff-2, sign-off |
-| spares | at least 2% of cell area, one in every 25 um square | 2.27% of the routed cell area, 52 of 52 squares | signoff-2, own check |
-| scan chains | 15 core chains within 5%, one ring chain | 736 or 737 flops, 73 on `ring_clk`, all shift | signoff-2, own check |
-| SLVT share | at most 25% of cells | 7.28% | signoff-2, own check |
-| mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-2 |
-| coverage | 90% lines and branches | 99.8% and 99.4% | signoff-2 |
+| core clock at SS, placed | WNS at least -42 ps | +8.5 ps | signoff-3 |
+| setup at SS, routed | slack at least 0 | +0.4 ps after the ECO (-111.0 ps before it) | signoff-3, sign-off |
+| hold, every mode and corner | slack at least 0 | **-0.2 ps at FF** on one macro write-data pin, met at SS and TT | signoff-3, sign-off |
+| clock insertion, skew | 350 ps, 80 ps, flops 60 ps, macro lead 20 ps | **362.1, 90.2, 83.0**, -7.4 ps at SS | signoff-3, own check |
+| hold cells after the tree | 6,000 to 9,000 | 6,137, then 138 at global route and 253 in the ECO | signoff-3 |
+| static IR drop | 3% per rail | 2.72% VDD, **3.03% VSS** at 227.7 mW | signoff-3, sign-off |
+| slew, port buffers | Liberty's and the SDC's | met in both modes at every corner, every port buffered | signoff-3, sign-off |
+| routing, DRC, LVS, antennas | clean | clean (0 router violations after the route and after the ECO) | signoff-3, sign-off |
+| equivalence, gate simulation | pass | pass | signoff-3, sign-off |
+| spares | at least 2% of cell area, one in every 25 um square | 2.27% of the routed cell area, 52 of 52 squares, LVT | signoff-3, own check |
+| scan chains | 15 core chains within 5%, one ring chain | 736 or 737 flops, 73 on `ring_clk`, all shift | signoff-3, own check |
+| SLVT share | at most 25% of cells | 7.78% | signoff-3, own check |
+| mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-3 |
+| coverage | 90% lines and branches | 99.8% and 99.4% | signoff-3 |
 
 Misses are in bold. Paths through the macros rest on their typical-only
 timing views and are estimates.
@@ -72,34 +71,34 @@ and detailed routing, the timing ECO, fill and GDS run from make, and
 the placed and stitched design to the floorplan, scan, macro, supply and
 constraint checks, runs the early sign-off, and shows every own check
 failing on a damaged input.
-In run signoff-2, sign-off passes the static drop on both rails, the port
-buffers, DRC, LVS, routing, equivalence, gate simulation, crossings, the
-port skew, coverage and mutants.
+In run signoff-3, sign-off passes setup in both modes at every corner
+(+0.4 ps at SS after the timing ECO), hold at SS and TT, slew and load, the
+port buffers, the drop on VDD, DRC, LVS, routing, equivalence, gate
+simulation, crossings, the port skew, power, coverage and mutants, and the
+timing ECO runs from make and routes clean at its first attempt.
 
-Open: neither level is signed off. Run signoff-2's sign-off without the
-timing ECO ended SIGNOFF FAIL, and every open item stands in
-`signoff/pending` with its figure:
+Open: neither level is signed off. Run signoff-3's sign-off ended SIGNOFF
+FAIL, because the pending list still held signoff-2's rows for items that
+now pass; the list now holds exactly what signoff-3 missed, with its
+figure:
 
-* `core_clk`'s tree misses the plan's limits after routing (361.8 ps
-  insertion and 89.4 ps flop skew at SS). Run ctree-3 traced the growth at
-  global route to a few long upper-level clock nets. Clock gate copies met
-  every limit at the tree stage but not once routed, and no trial so far
-  meets them after routing (`runs/ctree_1.rst` to `runs/ctree_3.rst`).
-* Setup at SS is -193.9 ps and hold at FF -43.0 ps without the ECO. The
-  worst setup paths carry about 60 ps of clock skew. The ECO's repair
-  reached +6.9 ps and +2.8 ps in its own view, but its incremental route
-  went through the whole die and did not finish in the run. The
-  global-route repair is now judged after the router has taken its changes,
-  which gave -55.4 ps at global route in place of -108.8 ps on the same
-  tree, and the next full run starts from that.
-* 294 pins at SS miss the slew limit behind high-fanout buffers, which the
-  ECO's `repair_design` takes.
-* `runs/signoff.csv` still holds signoff-1's figures, so the record check
-  fails until the closing run renews it.
-* Revision B's tie path misses setup by 37 ps before routing
-  (`runs/eco_b_2.rst`), since a spare flop is RVT and hangs on a
-  free-running leaf, and its ECO has not yet run on a routed Revision A.
-  Its sign-off, the GDS comparison below V1, both levels' views and
+* Hold at FF misses by 0.2 ps on one endpoint, the write-data pin
+  `wdata_in[51]` of a window bank's macro, in both modes. The ECO's own
+  view had it met, so its margin at macro inputs does not yet cover how
+  sign-off reads them.
+* Static drop on VSS is 3.03% against 3%, at a macro clock buffer by the
+  top edge of the core (2.89% in signoff-2).
+* `core_clk`'s tree misses the plan's limits after routing (362.1 ps
+  insertion, 90.2 ps skew and 83.0 ps flop skew at SS, and the skews at TT
+  and FF). Its latest sinks, under the clock gates of `u_interp_luma8` and
+  `u_cost_table`, are over 350 ps at the tree stage already. Clock gate
+  copies met every limit at the tree stage but not once routed, and the
+  clock nets on the upper layers only made the tree slower
+  (`runs/ctree_1.rst` to `runs/ctree_4.rst`).
+* Revision B's ECO has not yet run on a routed Revision A. The spares now
+  take the logic's LVT threshold, which was the slowest stage of B's tie
+  path when it missed setup by 37 ps before routing (`runs/eco_b_2.rst`).
+  B's sign-off, the GDS comparison below V1, both levels' views and
   `signoff run --release` wait for that.
 
 ## Tools
