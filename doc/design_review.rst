@@ -242,7 +242,7 @@ of the routed design, and from Revision B's late changes.
    * - C7
      - Hold at FF was +0.04 ps, so any later change could break it.
      - medium
-     - The ECO repairs hold with a 10 ps margin before setup, and gives any pin that it leaves under 3 ps a delay cell of its own. Open: signoff-3 meets hold at SS and TT and misses by 0.2 ps at FF on one macro write-data pin, which the ECO's own view read as met; 6,528 hold cells in all.
+     - The ECO repairs hold with a 10 ps margin before setup, and gives any pin that it leaves under 3 ps a delay cell of its own. Open: signoff-3 meets hold at SS and TT and misses by 0.2 ps at FF on one macro write-data pin, which the ECO's view read as met before its route; 6,528 hold cells in all. The ECO's delay cells now take every pin under 8 ps, which mends that pin on signoff-3's final database before a route; not yet in a full run.
      - ``runs/signoff_3.rst``
    * - C8
      - Stale rows in the pending list made signoff-1 FAIL rather than OPEN.

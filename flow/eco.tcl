@@ -47,7 +47,12 @@ repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -sk
 
 # Hold endpoints that the repair leaves, each with a delay cell of its own
 source flow/eco_hold.tcl
-set delay_margin 3
+# In run signoff-3 one macro write-data pin read at least +2.3 ps here and
+# -0.2 ps once its nets were routed again and extracted, in this view as in
+# sign-off's, so pins under 8 ps get a delay cell. On signoff-3's final
+# database that margin takes three pins, and hold at FF to +8.2 ps with
+# setup unchanged, before any route.
+set delay_margin 8
 lassign [mend_hold_leftovers $delay_margin] delay_cells delay_log unmended
 
 # Only new and resized cells may move. A neighbour moved by legalization

@@ -1,6 +1,6 @@
 # Delay cells at the hold endpoints that repair_timing -hold leaves, for the timing ECO
 
-# Hold endpoints that the repair leaves (RSZ-0064). In run signoff-2 one
+# Hold endpoints that the repair leaves under the margin (RSZ-0064). In run signoff-2 one
 # remained, a spare flop's scan input behind a setup-critical register of
 # the window, -43 ps at FF. Each such pin gets a delay cell of its own in
 # front of it, the shortest of HB1 to HB4 that brings every corner's hold

@@ -167,10 +167,14 @@ all pass here, and two items miss:
      - 541,559 um
      - 540,129 um
 
-The record (``runs/signoff.csv``) is renewed from this run. The hold miss
+With the pending list rewritten to this run's misses, ``signoff run
+signoff/amaryllis.toml --only ir,record,electrical,slack`` on the same
+build reads electrical and the record as passed and ir and slack as OPEN,
+the two rows above. The record (``runs/signoff.csv``) is renewed from this
+run. The hold miss
 is a macro input, whose hold rests on the macros' typical-only timing view;
-the ECO's own view, with the flow's constraints and a 10 ps margin, had it
-met, so the sign-off view reads that pin tighter than the flow does. The
+the ECO's own view had it met before its route, and the reroute took it
+below zero (see below). The
 drop on VSS grew by 0.14 points over signoff-2 at the same kind of spot,
 the macro clock buffers along the top edge, which sit furthest from the
 assumed bumps. The drop maps are ``signoff_3_drop_vdd.png`` and
@@ -210,9 +214,15 @@ scan link buffers 85, ECO slew buffers 10.
 What is left
 ------------
 
-* Hold at FF, -0.2 ps on one macro write-data pin: a delay cell at that pin
-  in the ECO, whose margin is read in the flow's view, would mend it; the
-  ECO's margin at macro inputs needs to cover the sign-off view's reading.
+* Hold at FF, -0.2 ps on one macro write-data pin, which the ECO's view
+  read at +2.3 ps or more before its route. Read with the final extracted
+  parasitics, the flow's own view gives the same -0.2 ps as sign-off, so
+  the loss came with the reroute. The ECO's delay cells now go to every
+  pin under 8 ps in place of 3 ps (``flow/eco.tcl``). Tried without a route
+  on signoff-3's final database and parasitics, that margin took three pins
+  (-0.2, +4.6 and +6.9 ps) to +23.9, +13.2 and +14.6 ps with one delay cell
+  each, hold at FF to +8.2 ps and setup unchanged at +0.4 ps; a full run
+  with it has not been made.
 * VSS drop 3.03% by the top edge: the macro clock buffers there draw from
   the grid's weakest spot.
 * The tree: 362.1 ps and 83.0 ps at SS, its latest sinks over the limit at

@@ -83,9 +83,10 @@ now pass; the list now holds exactly what signoff-3 missed, with its
 figure:
 
 * Hold at FF misses by 0.2 ps on one endpoint, the write-data pin
-  `wdata_in[51]` of a window bank's macro, in both modes. The ECO's own
-  view had it met, so its margin at macro inputs does not yet cover how
-  sign-off reads them.
+  `wdata_in[51]` of a window bank's macro, in both modes. The ECO's view
+  had it met before its route. The ECO now gives a delay cell to every pin
+  under 8 ps, which mends it on signoff-3's final database before a route,
+  but no full run has used that yet.
 * Static drop on VSS is 3.03% against 3%, at a macro clock buffer by the
   top edge of the core (2.89% in signoff-2).
 * `core_clk`'s tree misses the plan's limits after routing (362.1 ps
