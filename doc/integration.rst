@@ -7,7 +7,7 @@ two asynchronous resets and one supply pair, and it is powered from above
 through its M9 straps. Revision A and Revision B have the same outline,
 pins and power grid, so these notes serve both, and the last section lists
 what Revision B changes. What the ports and registers do is specified in
-the interface document. Here we give what the chip team needs to place,
+the interface document. This note gives what the chip team needs to place,
 clock, power and test the block.
 
 Pins

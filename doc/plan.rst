@@ -360,7 +360,7 @@ led to this grid.
 
 With 3 mW for each of the 20 macros and about 40 mW of logic, about 100 mW
 flows, which is about 3 W/mm2 over this core and about 13 W/mm2 over a
-window bank. The SoC's bumps are not known, so we assume VDD and VSS bumps
+window bank. The SoC's bumps are not known, so the plan assumes VDD and VSS bumps
 alternating on a 40 um grid, each a 16 um pad on M9 (integration notes).
 The grid is sized for at most 2.5% of drop on each rail, which leaves half
 a percent against the specification's 3%.

@@ -11,8 +11,8 @@ figures) and ran at four threads beside signoff-2's detailed route.
 Where the time goes
 -------------------
 
-We timed every clock net at SS on the tree stage's database (placement
-estimate) and on the global route's, and took the wire delay from each
+Every clock net was timed at SS on the tree stage's database (placement
+estimate) and on the global route's, with the wire delay taken from each
 net's driver to its latest sink. The median net changed by 0.7 ps. Nearly
 all of the growth sits on a few long nets high in the tree:
 

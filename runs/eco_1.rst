@@ -21,7 +21,7 @@ things changed in ``flow/eco.tcl`` and in its make rule:
   the ECO again from the routed database with those pins' nets stripped of
   their wires as well, up to three times.
 
-We ran the stage on a copy of signoff-1's ``9_route.odb`` and its extracted
+The stage ran on a copy of signoff-1's ``9_route.odb`` and its extracted
 parasitics, eight threads:
 
 .. list-table::

@@ -157,7 +157,7 @@ many slice positions and each keeps its own accumulators, so the total falls
 only to 71,385. That is nearer 50,000 than 80,325, so by the rule 4 could be chosen. It would
 then run each block in about 2,760 cycles and miss the specification's
 throughput of 1,700 cycles, which the sign-off goal ``bench_block_cycles``
-holds. We keep ``FILTER_COLUMNS`` at 8 and correct the plan's size to the
+holds. ``FILTER_COLUMNS`` stays at 8 and the plan's size is corrected to the
 measured count instead, so the instance estimate becomes about 95,000.
 Neither value is padded or cut to meet a count.
 

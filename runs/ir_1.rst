@@ -2,8 +2,8 @@ ir-1: static drop of the power grid over the macros
 ===================================================
 
 Signoff-1's static drop read 14.5% on VDD and 12.4% on VSS against the
-specification's 3% per rail, worst at the source banks' supply pins. We
-rebuilt that analysis with our own estimate (``flow/power/drop_estimate.tcl``)
+specification's 3% per rail, worst at the source banks' supply pins. That
+analysis was rebuilt with the project's own estimate (``flow/power/drop_estimate.tcl``)
 from the same instance powers (226 mW, of which 178 mW is in the 20 macros),
 the same sheet and cut resistances and the same M9 feed points. On
 signoff-1's final database it reads 14.53% and 12.44%, within 0.02% of the
