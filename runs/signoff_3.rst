@@ -223,7 +223,11 @@ What is left
   (-0.2, +4.6 and +6.9 ps) to +23.9, +13.2 and +14.6 ps with one delay cell
   each, hold at FF to +8.2 ps and setup unchanged at +0.4 ps; a full run
   with it has not been made.
-* VSS drop 3.03% by the top edge: the macro clock buffers there draw from
-  the grid's weakest spot.
+* VSS drop 3.03% by the top edge: ``clkbuf_macro_334973`` sits at
+  (58.59, 150.66) um, on the core's top row between the west macro columns,
+  where the tree stage puts each macro's clock buffer beside its clock pin.
+  The drop map shows the hot spot there and nowhere else over 2.9%. Moving
+  those buffers off the edge row, or more VSS straps along the top edge,
+  are the candidates; neither has been tried.
 * The tree: 362.1 ps and 83.0 ps at SS, its latest sinks over the limit at
   the tree stage already.
