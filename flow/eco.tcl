@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 open_checkpoint $build_dir/9_route.odb
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set start [clock seconds]
 foreach corner $corner_names {
     read_spef -corner $corner $build_dir/9_route.spef
@@ -28,6 +29,14 @@ foreach inst [$block getInsts] {
 # misses to sign-off and is written in the report.
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical_before.txt
 global_route -start_incremental
+
+# Clock leaves over the specification's clock slew limit of 60 ps, judged
+# at the worst loaded corner, are split before any repair, so that the hold
+# repair sees their new arrivals
+source flow/eco_clock_split.tcl
+set clock_slew_limit 60.0
+lassign [split_slow_clock_leaves $clock_slew_limit] split_log split_nets
+
 set cells_before_design [llength [$block getInsts]]
 set design_error ""
 # A margin of 10% inside the slew and load limits, for what the final
@@ -91,6 +100,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Leaves that the split changed lost or gained pins without a cell change
+foreach net $split_nets {
+    dict set touched [$net getName] $net
+}
+
 # Pins that an earlier attempt found without an access point lose their
 # nets' wires too, so that the router plans those nets afresh
 set access_pins 0
@@ -129,6 +143,10 @@ if {![string is integer -strict $violations]} {
 set report [open $report_dir/eco.txt w]
 puts $report "before: setup ss wns [format %.1f [lindex $before 0]] tns [format %.1f [lindex $before 1]],\
     hold ff wns [format %.1f [lindex $before 2]] tns [format %.1f [lindex $before 3]] (routed, extracted)"
+puts $report "clock leaves split over $clock_slew_limit ps: [llength $split_log]"
+foreach line $split_log {
+    puts $report "  $line"
+}
 puts $report "design repair: $design_cells cells added[expr {$design_error eq "" ? "" : ", stopped: $design_error"}]"
 puts $report "hold cells added: $hold_cells (margin $hold_margin ps)"
 puts $report "delay cells at pins that the hold repair left: $delay_cells"
