@@ -562,10 +562,39 @@ proc m1_shapes {nets} {
     }
     return $count
 }
-set touched_nets [dict values $touched]
-set m1_before [m1_shapes $touched_nets]
 
 # Routing
+# Pins that an earlier attempt found without an access point (DRT-1231) lose
+# their nets' wires too, so that the router plans those nets afresh. Run
+# eco-b-4 retried inside the same session after the error; that second
+# detailed_route began at 21,431 violations although only one seven-pin net
+# had been added, so each attempt now starts in a session of its own from
+# Revision A's database (flow/make/eco_b.mk).
+set blocked {}
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+    set file [open $::env(ECO_ACCESS_PINS)]
+    foreach name [split [string trim [read $file]] \n] {
+        if {$name eq ""} {
+            continue
+        }
+        # The log escapes the brackets of flattened names; the database may not
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ ""} $name]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "DRT-1231 names $name, which is not a connected pin of the design"
+        }
+        set net [$iterm getNet]
+        if {![dict exists $touched [$net getName]]} {
+            lappend blocked [$net getName]
+        }
+        dict set touched [$net getName] $net
+    }
+    close $file
+}
+set m1_before [m1_shapes [dict values $touched]]
+
 # Every touched net loses its wires and is routed again on M2 to M7, the
 # signal layers that open_checkpoint sets.
 dict for {name net} $touched {
@@ -575,37 +604,7 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental -verbose
-
-# DRT-1231 stops the router at a pin of an untouched net whose access the
-# old wires block. That net loses its wires too, and the route starts again.
-set blocked {}
-for {set attempt 1} {1} {incr attempt} {
-    set route_log ""
-    set failed [catch {tee -variable route_log {detailed_route -output_drc $eco_dir/reports/eco_b_drc.rpt \
-        -droute_end_iter 64 -verbose 1}} message]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3} {
-        error "detailed routing failed on attempt $attempt: $message"
-    }
-    global_route -start_incremental
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "DRT-1231 names $pin, which has no net"
-        }
-        set net [$iterm getNet]
-        lappend blocked [$net getName]
-        dict set touched [$net getName] $net
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental -verbose
-}
+detailed_route -output_drc $eco_dir/reports/eco_b_drc.rpt -droute_end_iter 64 -verbose 1
 set routed [clock seconds]
 set violations [drt::detailed_route_num_drvs]
 if {![string is integer -strict $violations]} {

@@ -32,11 +32,38 @@ $(ECO_B)/eco_points.tcl: $(ECO_B_NETLIST) flow/eco_b_points.py
 	    --liberty-dir $(PLATFORM_DIR)/lib/NLDM --out $@)
 	@cat $(ECO_B_LOGS)/eco_points.log
 
-# The session routes the whole die, which takes about 30 GB, so it waits
-# for the machine's route lock
+# The session routes the whole die, which takes about 36 GB at twelve
+# threads, so it waits for the machine's route lock. The incremental route
+# can stop on DRT-1231, a pin left without an access point on a net that the
+# ECO did not touch. Such pins are collected from the log, and the ECO starts
+# again from Revision A's database in a new session with their nets' wires
+# taken off as well, at most three times.
+ECO_B_ACCESS_PINS = $(ECO_B)/access_pins.txt
+ECO_B_ATTEMPTS = 3
 $(ECO_B)/final.odb: $(ECO_B_START) $(ECO_B)/eco_points.tcl flow/eco_b.tcl $(FLOW_COMMON)
-	$(call eco_b_run,eco_b,env ECO_START_DB=$(ECO_B_START) ECO_BUILD_DIR=$(ECO_B) \
-	    flock $(ROUTE_LOCK) $(OPENROAD) flow/eco_b.tcl)
+	@mkdir -p $(ECO_B_LOGS) $(ECO_B)/reports
+	@rm -f $(ECO_B_ACCESS_PINS) $@; touch $(ECO_B_ACCESS_PINS); \
+	for attempt in $$(seq 1 $(ECO_B_ATTEMPTS)); do \
+	    log=$(ECO_B_LOGS)/eco_b_$$attempt.log; \
+	    echo "eco_b: attempt $$attempt started"; \
+	    start=$$(date +%s); \
+	    if env ECO_START_DB=$(ECO_B_START) ECO_BUILD_DIR=$(ECO_B) ECO_ACCESS_PINS=$(ECO_B_ACCESS_PINS) \
+	        flock $(ROUTE_LOCK) $(OPENROAD) flow/eco_b.tcl > $$log 2>&1; then \
+	        cp $$log $(ECO_B_LOGS)/eco_b.log; \
+	        echo "eco_b: done in $$(( $$(date +%s) - start )) s at attempt $$attempt"; \
+	        exit 0; \
+	    fi; \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	    if [ -z "$$pins" ]; then \
+	        tail -n 40 $$log; \
+	        echo "eco_b: failed after $$(( $$(date +%s) - start )) s, see $$log"; \
+	        exit 1; \
+	    fi; \
+	    echo "eco_b: pins without access point: $$pins"; \
+	    printf '%s\n' $$pins >> $(ECO_B_ACCESS_PINS); \
+	done; \
+	echo "eco_b: still failing after $(ECO_B_ATTEMPTS) attempts, see $(ECO_B_LOGS)"; \
+	exit 1
 	@test -s $@
 	@cat $(ECO_B)/reports/eco_b.txt | sed -n '1,/^nets:/p'
 
