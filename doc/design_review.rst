@@ -237,28 +237,28 @@ of the routed design, and from Revision B's late changes.
    * - C6
      - ``core_clk`` flop skew at SS was 68.7 ps after routing against the plan's 60 ps, since the tree was balanced on placement parasitics.
      - high
-     - A double-width clock rule proved illegal on the layers' width tables and is now spacing only. The tree's late sinks are the large gated units' flops behind relocated clock gates, and a trunk to the registers' centroid brings insertion under 350 ps but not the skew. Clock gate copies meet every limit at the tree stage but not once routed, since the growth at global route sits on a few long upper-level clock nets. Clock nets on M5 to M7 only made the tree slower (run ctree-4). Leaf clusters of 40 sinks within 40 um (run ctree-5), a clock pin repeater and a second balance walk on the global routes took the latest sink before balancing from 367.5 to 338.7 ps and the flop skew at SS after routing from 83.0 to 73.5 ps, with insertion 364.4 ps (signoff-4). The builder's own clusters with the same walks were worse on every figure (ctree-6), and holding the clock cells through the global-route legalizations took the tree to 387.1 ps and 62.1 ps at global route but setup to -29.9 ps (ctree-7). Open: 364.4 ps insertion and 73.5 ps flop skew at SS after routing in signoff-4, and a new miss at sign-off: one leaf net of the window read's gated clock gives 12 flops 149.3 ps of clock slew at TT against 60 ps. In signoff-4 the leaf nets run 88% on M2 and M3, since the clock layer range of M4 to M7 binds only the nets above them.
-     - ``runs/ctree_1.rst`` to ``runs/ctree_7.rst``, ``runs/signoff_3.rst``, ``runs/signoff_4.rst``
+     - A double-width clock rule proved illegal on the layers' width tables and is now spacing only. The tree's late sinks are the large gated units' flops behind relocated clock gates, and a trunk to the registers' centroid brings insertion under 350 ps but not the skew. Clock gate copies meet every limit at the tree stage but not once routed, since the growth at global route sits on a few long upper-level clock nets. Clock nets on M5 to M7 only made the tree slower (run ctree-4). Leaf clusters of 40 sinks within 40 um (run ctree-5), a clock pin repeater and a second balance walk on the global routes took the latest sink before balancing from 367.5 to 338.7 ps and the flop skew at SS after routing from 83.0 to 73.5 ps, with insertion 364.4 ps (signoff-4). The builder's own clusters with the same walks were worse on every figure (ctree-6), and holding the clock cells through the global-route legalizations took the tree to 387.1 ps and 62.1 ps at global route but setup to -29.9 ps (ctree-7). Signoff-4 still read 364.4 ps insertion and 73.5 ps flop skew at SS after routing, and a new miss at sign-off: one leaf net of the window read's gated clock gave 12 flops 149.3 ps of clock slew at TT against 60 ps, and its nine far flops were the design's latest clock pins at every corner. The leaf nets run 88% on M2 and M3, since the clock layer range of M4 to M7 binds only the nets above them. The timing ECO now splits every leaf with a register clock pin over 60 ps at its worst corner, giving the far sinks a sibling buffer (two leaves in signoff-5). Signoff-5 reads 348.9 ps of insertion and 58.0 ps of flop skew at SS, 280.3 and 50.2 ps at TT, 251.6 and 52.5 ps at FF, and 45.7 ps of clock pin slew at TT: closed, with 1.1 ps and 2.0 ps of margin at SS. The leaves' layers are not changed in the tree stage.
+     - ``runs/ctree_1.rst`` to ``runs/ctree_7.rst``, ``runs/signoff_3.rst``, ``runs/signoff_4.rst``, ``runs/signoff_5.rst``; ``make own-clock_tree`` and sign-off's ``clocks`` check
    * - C7
      - Hold at FF was +0.04 ps, so any later change could break it.
      - medium
-     - The ECO repairs hold with a 10 ps margin before setup, and gives any pin that it leaves under 3 ps a delay cell of its own. Signoff-3 met hold at SS and TT and missed by 0.2 ps at FF on one macro write-data pin, which the ECO's view read as met before its route. The ECO's delay cells now take every pin under 8 ps. In signoff-4 hold is met in both modes at every corner, +7.3 ps at FF, with 6,809 hold cells in all: closed.
-     - ``runs/signoff_3.rst``, ``runs/signoff_4.rst``
+     - The ECO repairs hold with a 10 ps margin before setup, and gives any pin that it leaves under 3 ps a delay cell of its own. Signoff-3 met hold at SS and TT and missed by 0.2 ps at FF on one macro write-data pin, which the ECO's view read as met before its route. The ECO's delay cells now take every pin under 8 ps. In signoff-4 hold is met in both modes at every corner, +7.3 ps at FF, with 6,809 hold cells in all; in signoff-5, after the ECO's clock leaf split, +4.5 ps at FF with 6,813: closed.
+     - ``runs/signoff_3.rst``, ``runs/signoff_4.rst``, ``runs/signoff_5.rst``
    * - C8
      - Stale rows in the pending list made signoff-1 FAIL rather than OPEN.
      - low
      - The list is rewritten from each run's figures and names the run of each figure.
-     - ``signoff/pending``; after signoff-4 it holds the clock slew rows and the own tree check, and an ``--only`` run of slack, ir and clocks reads OPEN with it (``runs/signoff_4.rst``)
+     - ``signoff/pending``; after signoff-4 it held the clock slew rows and the own tree check, and an ``--only`` run of slack, ir and clocks read OPEN with it (``runs/signoff_4.rst``); signoff-5 passed every item, so the list holds no row of ``amaryllis``, and ``signoff run signoff/amaryllis.toml --release`` ended SIGNOFF PASS (``runs/signoff_5.rst``)
    * - E1
      - Revision B's tie-break lands on the one-cycle compare. Built from spare gates, the tie bus missed setup by 313 ps.
      - high
-     - B's tie key comes from cost-stage registers, with assertions that each compare sees its own block's lambda and the last cycle's key. Directed bench cases cover equal costs with different rate terms in every precision and with lambda 0. Open: the key's spare flops still miss by 37 ps before routing.
-     - ``test=tie_break`` in ``make bench-b``, ``runs/eco_b_1.rst``, ``runs/eco_b_2.rst``
+     - B's tie key comes from cost-stage registers, with assertions that each compare sees its own block's lambda and the last cycle's key. Directed bench cases cover equal costs with different rate terms in every precision and with lambda 0. The key's spare flops took the logic's LVT threshold after run eco-b-2 (-37 ps before routing). Routed on signoff-5's database (run eco-b-5), the worst path through the tie key meets setup at SS by 5.8 ps in the flow's extracted view: closed.
+     - ``test=tie_break`` in ``make bench-b``, ``runs/eco_b_1.rst`` to ``runs/eco_b_3.rst``, ``runs/eco_b_5.rst``
    * - E2
      - Revision B's sticky clamp flag must obey the status snapshot's rules.
      - medium
      - The flag travels in the snapshot, cleared by either reset through the logic, since spare flops have no asynchronous reset.
-     - ``test=clamp_flag`` in ``make bench-b`` (a clamp at each window edge, the flag after a ring read, a core reset and a ring reset), and status bit 1 read as 0 in every Revision A run
+     - ``test=clamp_flag`` in ``make bench-b`` (a clamp at each window edge, the flag after a ring read, a core reset and a ring reset), and status bit 1 read as 0 in every Revision A run. Open: routed, the flag's path misses setup at SS by 13.7 ps in the flow's view of run eco-b-5 (``runs/eco_b_5.rst``), from the candidate clamp decode through three spare gates to a spare flop on an early clock leaf.
    * - E3
      - Revision B must leave cells, placement, the clock tree and every layer below V1 as in Revision A.
      - high

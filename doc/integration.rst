@@ -125,26 +125,27 @@ blocks, so the top balances its spine against these figures.
      - skew (ps)
      - run
    * - SS
-     - 364.4
-     - 73.5
-     - signoff-4
+     - 348.9
+     - 58.0
+     - signoff-5
    * - TT
-     - 295.4
-     - 65.3
-     - signoff-4
+     - 280.3
+     - 50.2
+     - signoff-5
    * - FF
-     - 261.1
-     - 61.9
-     - signoff-4
+     - 251.6
+     - 52.5
+     - signoff-5
 
-These are the routed and extracted tree of run signoff-4, after its timing
-ECO, measured from the clock pin with the timing view's 5% late derate, and
-they miss the plan's 350 ps at SS and its 60 ps among the flops at every
-corner; the skew over all sinks is inside its 80 ps. Without the derate the
-insertion at SS is 347.1 ps. The earliest macro clock pin arrives 25.7 ps
-after the earliest flop at SS (18.6 and 13.7 ps at TT and FF). The top's tree should be balanced to the latency in the released
-Liberty views, which come from the routed and extracted block, and not to
-figures of an earlier stage.
+These are the routed and extracted tree of run signoff-5, after its timing
+ECO, measured from the clock pin with the timing view's 5% late derate.
+They meet the plan's 350 ps of insertion and its 60 ps of skew among the
+flops at every corner, with 1.1 ps and 2.0 ps to spare at SS. The earliest
+macro clock pin arrives 25.7 ps after the earliest flop at SS (18.6 and
+13.7 ps at TT and FF). The worst clock pin slew at TT is 45.7 ps. The
+top's tree should be balanced to the latency in the released Liberty
+views, which come from the routed and extracted block, and not to figures
+of an earlier stage.
 
 Port budgets
 ------------
@@ -527,10 +528,15 @@ in their Liberty. All drop figures are estimates for that reason.
      - 2.67%
      - 2.58%
      - signoff-4
+   * - the same grid, two clock leaves split by the timing ECO
+     - sign-off's ``ir`` check, after the timing ECO
+     - 2.67%
+     - 2.58%
+     - signoff-5
 
 The specification allows 3% on each rail, and in a hierarchy the levels'
 drops add. The grid was sized for 2.5%, which would have left half a
-percent for the top's share. Sign-off's figures in run signoff-4 miss that
+percent for the top's share. Sign-off's figures in run signoff-5 miss that
 budget, so the top's share is at most 0.33% on ``VDD`` and 0.42% on ``VSS``
 (2.3 mV and 2.9 mV at 0.7 V).
 

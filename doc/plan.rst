@@ -341,9 +341,15 @@ BUFx16f buffers ahead of the early branches, and the global-route stage
 walks the tree once more on the clock nets' global routes. In run
 signoff-4 this gave sinks from 265.2 to 338.7 ps after the pin before
 balancing, and 364.4 ps of insertion and 73.5 ps of flop skew at SS after
-routing, so the insertion and the flop skew miss their 350 and 60 ps
-there. One 34-sink leaf of the window read's gated clock also gives its
-flops 149 ps of clock slew, against sign-off's 60 ps at TT.
+routing. The tree's leaves are routed like signal nets, mostly on M2 and
+M3, since the clock layer range of M4 to M7 binds only the nets above
+them, and one 34-sink leaf of the window read's gated clock gave its far
+flops 149 ps of clock slew and the design's latest clock arrival. The
+timing ECO therefore splits every leaf whose register clock pins exceed
+60 ps at its worst corner: the far sinks get a sibling buffer of the
+driver's master at their centroid. In run signoff-5 it split two leaves,
+and the tree after routing reads 348.9 ps of insertion and 58.0 ps of flop
+skew at SS, with the worst clock pin slew 45.7 ps at TT.
 
 Power grid
 ----------

@@ -273,6 +273,26 @@ macros excluded.
      - 21,431 (second attempt's first pass)
      - 
      - ``eco_b_4.rst``
+   * - signoff-5
+     - be3f85f, from signoff-4's build at 5412dc4 through detailed routing
+     - GDS and a full sign-off run, the timing ECO with the clock leaf split
+     - +14.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 13,017
+     - ``signoff_5.rst``
+   * - eco-b-5
+     - bc62e30 (signoff-5's final database)
+     - Revision B's ECO, routed, its GDS and its timing
+     - -13.7
+     - -0.01
+     - +4.5
+     - 0
+     - 0 (second attempt)
+     - 
+     - ``eco_b_5.rst``
 
 Added cells of the routed runs
 ------------------------------
@@ -315,3 +335,11 @@ ceiling of 100,000 cells (taps included, fill and decap cells not).
      - 2,344
      - 3 slew buffers
      - 97,579
+   * - signoff-5
+     - 6,813 (125 of them and one delay cell in the ECO)
+     - 727
+     - 1,127
+     - 961 at the tree stage, 133 balance buffers at global route and 2 split buffers in the ECO
+     - 2,344
+     - 3 slew buffers
+     - 97,585

@@ -15,52 +15,55 @@ floorplan). `doc/integration.rst` says what the chip top must provide, and
 `doc/design_review.rst` keeps the review findings with the test or run that
 covers each.
 
-![routed layout](runs/signoff_4.png)
+![routed layout](runs/signoff_5.png)
 
-The picture is the routed design of run signoff-4, after its timing ECO:
+The picture is the routed design of run signoff-5, after its timing ECO:
 twelve window banks in the west, the four source banks in a column and the
 four table banks in the east, and the filters and SATD between them. Its
-congestion map after global routing is `runs/signoff_4_congestion.png`,
-and its drop maps are `runs/signoff_4_drop_vdd.png` and
-`runs/signoff_4_drop_vss.png`.
+congestion map after global routing is `runs/signoff_4_congestion.png`
+(signoff-5 reran only the stages from the timing ECO on), and its drop
+maps are `runs/signoff_5_drop_vdd.png` and `runs/signoff_5_drop_vss.png`.
 
 ## Targets and results
 
 Figures come from the runs in `runs/`, and the run table
-(`runs/runs.rst`) gives the commit of each. Run signoff-4 is the frozen RTL
-built by make from an empty build folder at commit 5412dc4, through the
-timing ECO, the final stage, the GDS, a full sign-off run and the own
-checks (`runs/signoff_4.rst`). The design is not signed off: one sign-off
-item (the clock pins' slew at TT on one leaf net) and the own tree check
-miss. The level is flat, so sign-off's timing is the flat timing.
+(`runs/runs.rst`) gives the commit of each. Run signoff-5
+(`runs/signoff_5.rst`) is signoff-4's build of the frozen RTL, made by make
+from an empty build folder at commit 5412dc4 through detailed routing, with
+the timing ECO, the final stage and the GDS made again from commit be3f85f,
+whose ECO splits the clock leaves over the slew limit; then a full
+sign-off run with the release bars and the own checks. Revision B's figures
+come from run eco-b-5 (`runs/eco_b_5.rst`), B's ECO on signoff-5's final
+database. The level is flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, cycles between results | at most 1,700 | 1,394 | bench `test=workload` |
-| instances | about 50,000 (estimate), ceiling 100,000 | 79,802 synthesized, 97,579 cells routed (taps included) | signoff-4 |
-| starting utilization, spares included | 52% | 52.25% (core 225.5 x 150.7 um) | signoff-4, own check |
-| die area | at most 35,650 um2 | 35,618 um2 | signoff-4, sign-off |
-| outline | 1.5:1, long side east-west | 1.497 | signoff-4 |
+| instances | about 50,000 (estimate), ceiling 100,000 | 79,802 synthesized, 97,585 cells routed (taps included) | signoff-5 |
+| starting utilization, spares included | 52% | 52.25% (core 225.5 x 150.7 um) | signoff-5, own check |
+| die area | at most 35,650 um2 | 35,618 um2 | signoff-5, sign-off |
+| outline | 1.5:1, long side east-west | 1.497 | signoff-5 |
 | region density before the tree | at most 65% | at most 60.6% planned, 53.2% placed | signoff-1 |
 | core clock at SS, placed | WNS at least -42 ps | +8.5 ps | signoff-4 |
-| setup at SS, routed | slack at least 0 | +14.8 ps, before and after the ECO | signoff-4, sign-off |
-| hold, every mode and corner | slack at least 0 | +16.8 / +15.9 / +7.3 ps at SS / TT / FF | signoff-4, sign-off |
-| clock insertion, skew | 350 ps, 80 ps, flops 60 ps, macro lead 20 ps | **364.4**, 73.5, **73.5** ps at SS; flop skew **65.3** at TT and **61.9** at FF | signoff-4, own check |
-| clock slew at the registers | 60 ps at TT | **149.3 ps** on 12 pins of one leaf net | signoff-4, sign-off |
-| hold cells after the tree | 6,000 to 9,000 | 5,792, then 895 at global route and 122 in the ECO | signoff-4 |
-| static IR drop | 3% per rail | 2.67% VDD, 2.58% VSS at 226.5 mW | signoff-4, sign-off |
-| data slew, port buffers | Liberty's and the SDC's | met in both modes at every corner, every port buffered | signoff-4, sign-off |
-| routing, DRC, LVS, antennas | clean | clean (0 router violations after the route and after the ECO) | signoff-4, sign-off |
-| equivalence, gate simulation | pass | pass | signoff-4, sign-off |
-| spares | at least 2% of cell area, one in every 25 um square | 2.27% of the routed cell area, 52 of 52 squares, LVT | signoff-4, own check |
-| scan chains | 15 core chains within 5%, one ring chain | 736 or 737 flops, 73 on `ring_clk`, all shift | signoff-4, own check |
-| SLVT share | at most 25% of cells | 7.51% | signoff-4, own check |
+| setup at SS, routed | slack at least 0 | +14.5 ps | signoff-5, sign-off |
+| hold, every mode and corner | slack at least 0 | +17.1 / +15.7 / +4.5 ps at SS / TT / FF, both modes | signoff-5, sign-off |
+| clock insertion, skew | 350 ps, 80 ps, flops 60 ps, macro lead 20 ps | 348.9, 58.0, 58.0 ps at SS; 280.3 and 50.2 at TT; 251.6 and 52.5 at FF | signoff-5, own check |
+| clock slew at the registers | 60 ps at TT | 45.7 ps | signoff-5, sign-off |
+| hold cells after the tree | 6,000 to 9,000 | 5,792, then 895 at global route and 126 in the ECO | signoff-5 |
+| static IR drop | 3% per rail | 2.67% VDD, 2.58% VSS | signoff-5, sign-off |
+| data slew, port buffers | Liberty's and the SDC's | met in both modes at every corner, every port buffered | signoff-5, sign-off |
+| routing, DRC, LVS, antennas | clean | clean (0 router violations after the route and after the ECO) | signoff-5, sign-off |
+| equivalence, gate simulation | pass | pass | signoff-5, sign-off |
+| spares | at least 2% of cell area, one in every 25 um square | 2.27% of the routed cell area, 52 of 52 squares, LVT | signoff-5, own check |
+| scan chains | 15 core chains within 5%, one ring chain | 736 or 737 flops, 73 on `ring_clk`, all shift | signoff-5, own check |
+| SLVT share | at most 25% of cells | 7.51% | signoff-5, own check |
 | mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-4 |
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-4 |
+| Revision B, setup at SS | slack at least 0 | **-13.7 ps** on the clamp flag path (flow's view); tie-break +5.8 ps | eco-b-5 |
 
 Misses are in bold. Paths through the macros rest on their typical-only
 timing views and are estimates. The tree's figures are read with the
-timing view's 5% late derate; without it the insertion at SS is 347.1 ps.
+timing view's 5% late derate.
 
 ## What is closed and what is open
 
@@ -75,37 +78,34 @@ and detailed routing, the timing ECO, fill and GDS run from make, and
 the placed and stitched design to the floorplan, scan, macro, supply and
 constraint checks, runs the early sign-off, and shows every own check
 failing on a damaged input.
-In run signoff-4, sign-off passes setup and hold in both modes at every
-corner (+14.8 ps at SS, +7.3 ps at FF), the static drop on both rails,
-data slew and load, the port buffers and port skew, DRC, LVS, routing,
-equivalence, gate simulation, crossings, power, coverage and mutants. The
-routed design met setup before the timing ECO, which added 122 hold cells
-and routed clean at its first attempt.
 
-Open: neither level is signed off. Run signoff-4's sign-off ended SIGNOFF
-FAIL because three pending rows from signoff-3 (hold at FF in both modes
-and the VSS drop) had nothing left under them; the list now holds exactly
-what signoff-4 missed, with its figure, and an `--only` run of the items
-concerned reads OPEN:
+Revision A (`amaryllis`) is signed off: in run signoff-5,
+`signoff run signoff/amaryllis.toml --release` ended SIGNOFF PASS, and
+every own check passes, the clock tree's at every corner. The timing ECO
+now splits the clock leaves whose register clock pins exceed 60 ps, which
+took the one leaf that signoff-4 missed the slew limit on (149.3 ps) to
+45.7 ps and the tree's latest sinks into the limits (348.9 ps of insertion
+and 58.0 ps of flop skew at SS, from 364.4 and 73.5). Its hand-off views
+(`make views`) are written and their pin check passes.
 
-* The clock pins' slew at TT is 149.3 ps against 60 ps on 12 flops of one
-  leaf net of the window read's gated clock (34 sinks, 122 um of wire all
-  but 0.9 um of it on M2 and M3, 6.0 kohm); the wire, not its driver, sets
-  it. The leaf comes from the tree's
-  40-sink, 40 um clusters; no fix has run.
-* `core_clk`'s tree misses the plan's limits after routing: 364.4 ps of
-  insertion and 73.5 ps of flop skew at SS, flop skew 65.3 ps at TT and
-  61.9 ps at FF. Its latest sinks are at 338.7 ps after the pin before
-  balancing. Runs ctree-4 to ctree-7 changed the layers, the leaf clusters
-  and the legalizations around the tree, and each missed
-  (`runs/ctree_4.rst` to `runs/ctree_7.rst`). In signoff-4 the tree's leaf
-  nets run 88% on M2 and M3, since the clock layer range of M4 to M7 binds
-  only the nets above them.
-* Revision B's ECO reached its incremental route for the first time on
-  signoff-4's final database (run eco-b-4) and was stopped in its second
-  route attempt after DRT-1231 on two scan-enable pins; B has no routed
-  database yet. B's sign-off, the GDS comparison below V1, both levels'
-  views and `signoff run --release` have not run.
+Revision B (`amaryllis_b`) has its first routed database: B's ECO
+(`make eco-b`) rewired 61 spare cells on signoff-5's final database and
+routed 133 nets clean at its second attempt, after DRT-1231 on two
+scan-enable pins stopped the first (run eco-b-5). Its sign-off, the GDS comparison below V1 and its views run on that
+database next.
+
+Open:
+
+* Revision B's clamp flag path misses setup at SS by 13.7 ps in the flow's
+  extracted view (launch through the candidate clamp decode, three spare
+  gates, and a spare flop on a clock leaf 42 ps early); the tie-break path
+  meets it by 5.8 ps. It stands in `signoff/pending` under `amaryllis_b`.
+  Other spares (a flop on a later leaf, gates nearer the tap) have not
+  been tried.
+* The clock tree's leaves are routed on M2 and M3, since the clock layer
+  range of M4 to M7 binds only the nets above them; the ECO's split mends
+  the leaf where that broke the slew limit. The tree's margins at SS are
+  1.1 ps of insertion and 2.0 ps of flop skew.
 
 ## Tools
 
@@ -132,8 +132,11 @@ does not contain. Only its verdict SIGNOFF PASS counts as signed off.
 `make` keeps every stage's checkpoint under `build/amaryllis/` and reruns a
 stage only when the content of its inputs changes. Runs pin their thread
 count (`THREADS`, 4 by default, and `ROUTE_THREADS` for detailed routing and
-the ECO's route, `THREADS` by default). Run signoff-4 was made with
-`THREADS=8 ROUTE_THREADS=12`.
+the ECO's route, `THREADS` by default). Runs signoff-4 and signoff-5 were
+made with `THREADS=8 ROUTE_THREADS=12`, and Revision B's ECO in run eco-b-5
+with `THREADS=12`. Revision B's ECO takes about 36 GB and a full sign-off
+run about 13 GB in its main process, so on a 48 GB machine they run one
+after the other.
 
 ## Own checks
 
