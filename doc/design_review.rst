@@ -263,4 +263,4 @@ of the routed design, and from Revision B's late changes.
      - Revision B must leave cells, placement, the clock tree and every layer below V1 as in Revision A.
      - high
      - B is a script on A's final database that rewires spare cells only and routes on M2 to M7. Sign-off's frozen table and an own XOR of the two GDS files below V1 judge it.
-     - ``make own-gds_layers`` and its negative test (one box on M1 found). Open: not yet run on a routed Revision B.
+     - ``make own-gds_layers`` and its negative test (one box on M1 found), sign-off's ``frozen`` check. Open: on B's first routed database (run eco-b-5) every layer below M1, the placement and the clock tree are unchanged, but M1 differs by 199 XOR shapes (0.037 um2) where the new M1-to-M2 vias' enclosures reach past the pins, and the frozen check counts 97 M1 changes (``runs/eco_b_5.rst``).

@@ -7,8 +7,9 @@ respin made by a script on Revision A's routed database. Both are the cell
 ``amaryllis`` with the same outline, pins and power grid. The release is the
 repository at one commit. Every file listed below is rebuilt from it by make
 with the installed tools and the ASAP7 platform, and none of them is
-committed. Neither level is signed off yet, and the figures at the end show
-what is still missed.
+committed. Revision A is signed off with the release bars (run
+signoff-5); Revision B is not, and the figures at the end show what it
+still misses.
 
 Levels
 ------
@@ -71,8 +72,9 @@ full and then the own scripts (``make signoff-a``), then builds
 ``amaryllis_b`` by the ECO on that database and runs its sign-off and the
 GDS comparison (``make signoff-b``), and passes only with SIGNOFF PASS on
 both levels and all own scripts passed. The views are written by
-``make views``. The release bars of the command (``--release``) have not
-been run on either level, since neither level is signed off.
+``make views``. ``signoff run signoff/amaryllis.toml --release`` ended
+SIGNOFF PASS in run signoff-5. The release bars have not been run on
+Revision B, which is not signed off.
 
 Own checks
 ----------
@@ -123,12 +125,13 @@ Figures
 
 Each row is a target of the specification. The figure comes from the run
 named beside it, and the commit is the one that the run's figures were
-taken at. Run signoff-4 is the frozen RTL built by make from an empty build
-folder at commit 5412dc4, through the timing ECO, the final stage, the GDS,
-a full sign-off run and the own checks. Run
-eco-b-1 is Revision B's ECO on signoff-1's final database,
-stopped before its incremental route. Figures that rest on the SRAMs'
-typical-only models or on their estimated 3 mW are estimates.
+taken at. Run signoff-5 is signoff-4's build of the frozen RTL (made by
+make from an empty build folder at commit 5412dc4) through detailed
+routing, with the timing ECO, the final stage and the GDS made again at
+commit be3f85f, then ``signoff run --release`` and the own checks. Run
+eco-b-5 is Revision B's ECO on signoff-5's final database at commit
+bc62e30. Figures that rest on the SRAMs' typical-only models or on their
+estimated 3 mW are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -139,92 +142,105 @@ typical-only models or on their estimated 3 mW are estimates.
      - commit
    * - throughput, at most 1,700 cycles a block
      - 1,394 cycles (bench ``test=workload``)
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - about 50,000 instances (estimate), at most 100,000
-     - 79,802 synthesized, 97,579 routed (taps included)
-     - signoff-4
-     - 5412dc4
+     - 79,802 synthesized, 97,585 routed (taps included)
+     - signoff-5
+     - be3f85f
    * - setup at 1.188 GHz at SS with 25 ps uncertainty
-     - +14.8 ps in both modes, before and after the timing ECO
-     - signoff-4
-     - 5412dc4
+     - +14.5 ps
+     - signoff-5
+     - be3f85f
    * - hold in both modes at all corners, FF included, with 10 ps uncertainty
-     - met: +16.8, +15.9 and +7.3 ps at SS, TT and FF
-     - signoff-4
-     - 5412dc4
+     - met: +17.1, +15.7 and +4.5 ps at SS, TT and FF
+     - signoff-5
+     - be3f85f
    * - ring at 100 MHz, asynchronous
      - crossings check passed
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - port budgets on the west, east and south edges
-     - constraint checks passed, port skew 27.1 ps (sign-off's clocks check)
-     - signoff-4
-     - 5412dc4
-   * - clock insertion at most 350 ps, skew at most 80 ps
-     - 364.4 ps and 73.5 ps at SS, 295.4 and 65.3 ps at TT, 261.1 and 61.9 ps at FF; flop skew over 60 ps at every corner; clock slew 149.3 ps at TT on one leaf net against 60 ps
-     - signoff-4
-     - 5412dc4
+     - constraint checks passed, port skew 27.2 ps (sign-off's clocks check)
+     - signoff-5
+     - be3f85f
+   * - clock insertion at most 350 ps, skew at most 80 ps (60 ps among flops)
+     - 348.9 ps and 58.0 ps at SS, 280.3 and 50.2 ps at TT, 251.6 and 52.5 ps at FF; clock slew 45.7 ps at TT against 60 ps
+     - signoff-5
+     - be3f85f
    * - SLVT at most 25% of cells
      - 7.51%
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - outline 1.5:1, long side east-west, die area at most 35,650 um2
      - 1.4968, 35,618.1 um2
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - 52% starting utilization with spares
      - 52.25%
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - signals on M1 to M7, M8 and M9 for power
      - routing check passed
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - static IR drop at most 3% per rail
      - 2.67% on VDD and 2.58% on VSS at 226.5 mW
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - slew, capacitance and fanout, a buffer at each port
      - met in both modes at every corner, every port buffered
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - spares at least 2% of cell area, one in every 25 um square
      - 2.27%, 52 of 52 squares
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - full scan, shift at 100 MHz
      - 16 chains (736 or 737 flops, and 73 on ``ring_clk``) shift their patterns
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - routing, DRC, LVS and antennas clean
      - clean, 0 router violations
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - equivalence and gate simulation
      - passed
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
    * - coverage and mutants at sign-off's bars
      - 99.8% of lines and 99.4% of branches, 93% and 90% of mutants killed
-     - signoff-4
-     - 5412dc4
+     - signoff-5
+     - be3f85f
+   * - hand-off views of Revision A and their pin check
+     - written by ``make views``; LEF and the three Liberty models name the netlist's 32 ports with their directions and widths
+     - signoff-5
+     - bc62e30
    * - Revision B, at most 30 spare gates for each change
-     - 16 gates for the tie-break, 10 gates and 3 flops for the clamp flag
-     - eco-b-1
-     -
+     - 16 gates and 31 flops for the tie-break, 11 gates and 3 flops for the clamp flag
+     - eco-b-5
+     - bc62e30
+   * - Revision B, routed by the ECO script alone
+     - 133 nets routed again on M2 to M7, 0 violations at the second attempt
+     - eco-b-5
+     - bc62e30
+   * - Revision B, setup at SS
+     - **-13.7 ps** on the clamp flag path, +5.8 ps through the tie key (flow's extracted view)
+     - eco-b-5
+     - bc62e30
    * - Revision B, equivalent to its RTL
-     - 6 of 6 items passed, before routing
-     - eco-b-1
-     -
+     - equivalence with B's resynthesised RTL passed (6 of 6); sign-off's rtl check left 692 of 11,503 registers unproved (listed)
+     - eco-b-5
+     - bc62e30
    * - Revision B, cells, placement, tree and layers below V1 unchanged
-     - frozen check 8 of 8 items before routing, GDS comparison not run
-     - eco-b-1
-     -
+     - frozen check 8 of 9: placement, clock tree, pins and outline pass; 97 M1 changes at new M1-to-M2 vias (listed); the own GDS comparison finds M1 changed by 199 XOR shapes (0.037 um2) and every layer below M1 equal (listed)
+     - eco-b-5
+     - bc62e30
    * - Revision B, signed off with Revision A's limits
-     - not run
-     -
-     -
-
-In run eco-b-1 Revision B's new tie-break paths missed setup at SS by up
-to 313 ps before routing, so its timing is open as well.
+     - SIGNOFF OPEN, not signed off: setup -13.7 ps on the clamp flag, 7 spare inputs over the slew limit, and the two items above, all listed; DRC, LVS, routing, gate simulation, bench, clocks, power and drop pass
+     - eco-b-5
+     - bc62e30
+   * - hand-off views of Revision B and their pin check
+     - written by ``make views VIEWS_LEVEL=amaryllis_b``; LEF and the three Liberty models name the netlist's 32 ports with their directions and widths
+     - eco-b-5
+     - bc62e30

@@ -526,7 +526,9 @@ if {!$route} {
 }
 
 # M1 segments and patches of the touched nets. Via enclosures are not
-# counted, because a via lands inside its pin's own M1 shape.
+# counted here; in run eco-b-5 the GDS comparison found that the new vias'
+# M1 enclosures reach past the pins' shapes, so this count alone does not
+# show M1 unchanged (make own-gds_layers does).
 set decoder [odb::dbWireDecoder]
 proc m1_shapes {nets} {
     global decoder

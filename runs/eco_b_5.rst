@@ -61,10 +61,69 @@ spare gates (NAND2x1 61.1 ps, OAI21x1 21.1 ps, AOI21x1 18.6 ps) reach
 flop on a later leaf, gates nearer the tap, or a tap earlier in the decode.
 None of these has run.
 
+Sign-off
+--------
+
+``make signoff-b`` ran ``signoff run signoff/amaryllis_b.toml`` at eight
+jobs on this database (1,308 s), with only the clamp flag's setup row in
+the pending list. It ended ``SIGNOFF FAIL``: 25 checks passed (DRC, LVS,
+routing, equivalence with B's resynthesised RTL, gate simulation, bench,
+coverage, mutants, crossings, clocks, power, ir, macros, placement and
+the rest), slack was open on its listed row, and four failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - item
+     - figure
+   * - slack
+     - setup/func/SS
+     - -13.7 ps on the clamp flag path (listed), every other endpoint met; hold +4.5 ps at FF
+   * - electrical
+     - slew/func/SS, slew/shift/SS
+     - 7 pins over 320 ps, worst ``spare_7_1_OR2x2_1/B`` at 327.8 ps, inputs of B's spare gates on long new wires
+   * - frozen
+     - layer/M1
+     - 97 changes; the five named are new M1-to-M2 vias (VIA12) where the rerouted nets reach cell pins; placement and clock tree pass within the listed renames
+   * - rtl
+     - registers
+     - 692 of 11,503 registers not proved against B's RTL; 102 RTL and 82 netlist registers found no partner by name
+   * - record
+     - run
+     - ``runs/signoff.csv`` had no row for ``amaryllis_b``
+
+The last is a missing record, which a run with ``--record`` writes. The
+other three are now rows of the pending list with their figures, and a
+second full run, ``make signoff-b-run SIGNOFF_ARGS=--record`` at eight
+jobs (1,407 s), wrote B's rows of ``runs/signoff.csv`` and ended
+``SIGNOFF OPEN amaryllis_b``: 25 passed, open rtl, frozen, slack and
+electrical, with the same figures. The
+electrical and slack misses are timing of the spares that the edit chose;
+the frozen item counts the via landings that the new connections to M1
+pins bring, and the own comparison of the two GDS files confirms that the
+M1 mask changed; the rtl item has not been
+traced beyond the report's names (the equivalence with B's resynthesised
+RTL passes).
+
+GDS comparison
+--------------
+
+``make own-gds_layers`` (``flow/checks/gds_layers.py``, an XOR of Revision
+A's and B's GDS layer by layer at four threads) fails: M1 (19/0) differs by
+199 XOR shapes, 0.0369 um2, and every layer below it (1/0 to 18/0, V0) is
+equal. Above M1 the changes are where the ECO routes: V1 706 XOR shapes,
+M2 9,391, M3 6,760, M4 1,732, M5 399, M6 105, M7 12, nothing on V7 and
+above. The ECO script's own count of M1 segments and patches on the
+rerouted nets was 0 before and after, since it leaves via enclosures out
+on the assumption that a via lands inside its pin's M1 shape; the XOR
+shows that assumption wrong for these landings.
+
 What is left
 ------------
 
-* The clamp flag's setup at SS (above), listed in the pending list under
-  ``amaryllis_b``.
-* B's sign-off, the GDS comparison below V1 and B's views run next on this
-  database.
+* The clamp flag's setup at SS and the seven slow spare inputs (above),
+  listed in the pending list under ``amaryllis_b``; other spares have not
+  been tried.
+* The frozen check's M1 item and the rtl check's unmatched registers,
+  listed likewise.

@@ -13,3 +13,17 @@ amaryllis,setup_slack_ns,0.014833
 amaryllis,synth_cells,79802
 amaryllis,timed_endpoints,47310
 amaryllis,wire_length_um,537821
+amaryllis_b,bench_block_cycles,1394
+amaryllis_b,cell_area_um2,13017
+amaryllis_b,core_area_um2,33974.4
+amaryllis_b,die_area_um2,35618.1
+amaryllis_b,excepted_endpoints,160
+amaryllis_b,exceptions,18
+amaryllis_b,hold_slack_ns,0.004473
+amaryllis_b,max_delays_ns,0.84175
+amaryllis_b,period_ns,0.84175
+amaryllis_b,power_mw,226.499
+amaryllis_b,setup_slack_ns,-0.013683
+amaryllis_b,synth_cells,79914
+amaryllis_b,timed_endpoints,47368
+amaryllis_b,wire_length_um,540094

@@ -91,17 +91,34 @@ and 58.0 ps of flop skew at SS, from 364.4 and 73.5). Its hand-off views
 Revision B (`amaryllis_b`) has its first routed database: B's ECO
 (`make eco-b`) rewired 61 spare cells on signoff-5's final database and
 routed 133 nets clean at its second attempt, after DRT-1231 on two
-scan-enable pins stopped the first (run eco-b-5). Its sign-off, the GDS comparison below V1 and its views run on that
-database next.
+scan-enable pins stopped the first (run eco-b-5). Its views are written and
+their pin check passes. Its sign-off (`signoff run
+signoff/amaryllis_b.toml`) passes DRC, LVS, routing, equivalence with B's
+resynthesised RTL, gate simulation, the bench, coverage, mutants, clocks,
+power and the drop, and ends SIGNOFF OPEN: it is not signed off (below).
 
-Open:
+Open, each a row of `signoff/pending` under `amaryllis_b` with its figure:
 
-* Revision B's clamp flag path misses setup at SS by 13.7 ps in the flow's
-  extracted view (launch through the candidate clamp decode, three spare
-  gates, and a spare flop on a clock leaf 42 ps early); the tie-break path
-  meets it by 5.8 ps. It stands in `signoff/pending` under `amaryllis_b`.
-  Other spares (a flop on a later leaf, gates nearer the tap) have not
-  been tried.
+* Revision B's clamp flag path misses setup at SS by 13.7 ps at sign-off
+  (launch through the candidate clamp decode, three spare gates, and a
+  spare flop on a clock leaf 42 ps early); the tie-break path meets it by
+  5.8 ps. Seven inputs of B's spare gates miss the 320 ps slew limit at SS
+  (worst 327.8 ps). Other spares (a flop on a later leaf, gates nearer the
+  tap, a second driver) have not been tried.
+* Sign-off's frozen check counts 97 M1 changes on Revision B, new
+  M1-to-M2 vias where the rerouted nets reach cell pins, and the own GDS
+  comparison (`gds_layers`) confirms it on the mask: M1 differs by 199 XOR
+  shapes (0.037 um2), where the vias' M1 enclosures reach past the pins,
+  while every layer below M1 is equal. So B is not yet metal-only above
+  M1 as the specification asks; landing the vias inside the pins' shapes,
+  or spare pins brought up to M2 in Revision A, have not been tried.
+* Sign-off's rtl check proves 692 of B's 11,503 registers' next states
+  not equal to B's RTL, with 102 RTL and 82 netlist registers unmatched by
+  name; the equivalence with B's resynthesised RTL passes. Not traced yet.
+* Revision B's first sign-off ran before `runs/signoff.csv` held a row for
+  it and before these rows were listed, and ended SIGNOFF FAIL; a second
+  full run with `--record` wrote B's row and ended SIGNOFF OPEN, with only
+  the rows above open (`runs/eco_b_5.rst`).
 * The clock tree's leaves are routed on M2 and M3, since the clock layer
   range of M4 to M7 binds only the nets above them; the ECO's split mends
   the leaf where that broke the slew limit. The tree's margins at SS are
