@@ -67,6 +67,11 @@ timing view's 5% late derate.
 
 ## What is closed and what is open
 
+Release 1.0 (`doc/release.rst`) is both levels signed off, with their
+views and notes. At this commit Revision A is signed off with the release
+bars and Revision B is open, so 1.0 is not yet complete. The figures below
+come from runs signoff-5 (commit be3f85f) and eco-b-5 (commit bc62e30).
+
 Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose runs pass on
 the RTL and on the synthesized and final netlists. Revision B's RTL is a
