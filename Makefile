@@ -124,7 +124,7 @@ NEGATIVE := $(BUILD)/negative
 EXPECT := tests/checks/expect
 NEGATIVES := cases constraints-names constraints-endpoints constraints-unread macros supplies floorplan chains \
     chains-stitched spares scan_chains reset_x reset_x-netlist slvt_share utilization utilization-spares bench-b rc_compare \
-    power-feed power-drop power-list views rtl-b rtl-b-files
+    power-feed power-drop power-list views rtl-b rtl-b-files assertions
 # $(call damage,SCRIPT,NAME,VARIABLES): a damaged copy of the placed database
 define damage
 	@mkdir -p $(NEGATIVE)
@@ -236,7 +236,8 @@ CI_THREADS ?= 8
 CI_JOBS ?= 4
 CI_RESULTS := $(CI_BUILD)/results
 CI_FLOW := synth floorplan scan pdn gpl place dft
-CI_AFTER := $(addprefix check-,$(CHECKS)) early own-reset_x own-utilization $(addprefix negative-,$(NEGATIVES))
+CI_AFTER := $(addprefix check-,$(CHECKS)) early own-reset_x own-utilization assertions assertions-b \
+    $(addprefix negative-,$(NEGATIVES))
 CI_STEPS := model cases function $(CI_FLOW) $(CI_AFTER)
 
 ci-steps:

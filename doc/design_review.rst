@@ -116,7 +116,7 @@ Budgets
      - The compare sits up to 150 um from the bank array, and SDFH's 70 ps clock-to-output and 30 ps setup leave about 690 ps for logic.
      - low
      - The hop to the bank addresses has a cycle of its own, with the sixth turnaround cycle in reserve.
-     - An assertion in ``rtl/amaryllis.sv`` that the next precision's first read issues at most 6 cycles after the last SATD, checked in every bench run, and an assertion in ``rtl/cost_compare.sv`` that compare and update take one cycle. The placed timing of the hop in ``runs/``.
+     - An assertion in ``rtl/amaryllis.sv`` that the next precision's first read issues at most 6 cycles after the last SATD, and an assertion in ``rtl/cost_compare.sv`` that compare and update take one cycle. Both are evaluated in every bench run of ``make assertions`` (Revision B's in ``make assertions-b``), which builds the testbench with Verilator's ``--assert``, since the sign-off bench compiles without it; ``make negative-assertions`` shows a broken assertion failing every run. Until that target existed, the assertions were compiled out of every bench run although this row said otherwise. The placed timing of the hop in ``runs/``.
 
 Second reading of the plan
 --------------------------
@@ -253,7 +253,7 @@ of the routed design, and from Revision B's late changes.
      - Revision B's tie-break lands on the one-cycle compare. Built from spare gates, the tie bus missed setup by 313 ps.
      - high
      - B's tie key comes from cost-stage registers, with assertions that each compare sees its own block's lambda and the last cycle's key. Directed bench cases cover equal costs with different rate terms in every precision and with lambda 0. The key's spare flops took the logic's LVT threshold after run eco-b-2 (-37 ps before routing). Routed on signoff-5's database (run eco-b-5), the worst path through the tie key meets setup at SS by 5.8 ps in the flow's extracted view: closed.
-     - ``test=tie_break`` in ``make bench-b``, ``runs/eco_b_1.rst`` to ``runs/eco_b_3.rst``, ``runs/eco_b_5.rst``
+     - ``test=tie_break`` in ``make bench-b``, B's assertions in every run of ``make assertions-b``, ``runs/eco_b_1.rst`` to ``runs/eco_b_3.rst``, ``runs/eco_b_5.rst``
    * - E2
      - Revision B's sticky clamp flag must obey the status snapshot's rules.
      - medium
