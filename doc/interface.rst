@@ -289,7 +289,8 @@ by ``n``, gives the vector in the same units. The length of a difference
 ``d`` is that of its signed Exp-Golomb code, ``2 * floor(log2(k + 1)) + 1``
 with ``k = 2d - 1`` for ``d > 0`` and ``k = -2d`` otherwise. A candidate's
 vector-difference length is the smaller over the two predictors of the x
-length plus the y length, at most 54.
+length plus the y length, at most 54. Each code length is odd, so the
+vector-difference length is always even.
 
 The block cost is ``satd + lambda * length``, and a quadrant's cost is
 ``satd_q + lambda * length``.

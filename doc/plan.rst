@@ -448,7 +448,11 @@ plus a few spare gates. The change itself is ``eco/revision_b.patch``, which
   taken, ``cost_tie_n`` still holds block n's masked length, since block
   n+1's lambda reaches ``back_lambda`` only once block n's last compare has
   released the back context. A second assertion checks that every compare
-  follows a cost stage.
+  follows a cost stage. Every component's code length is odd, so a length
+  is even: ``cost_tie_n`` holds bits 1 to 5 and the key's bit 0 is the
+  constant 0, as in the ECO, which ties it; a third assertion, in
+  ``rate_estimate``, checks that each length is even. ``make assertions-b``
+  evaluates all three in every bench run.
 * The clamp comparisons in ``search_control`` exist as mux selects. B sets
   a sticky flag when the candidate strobe (``generate_next``) loads a
   clamped candidate. The flag then travels as one more field of the status

@@ -86,11 +86,11 @@ Revision B: tie-break on the rate term in cost_compare and the sticky clamp flag
      logic             cost_last;
      logic [1:0]       cost_precision;
  
-+    logic [5:0]       cost_tie_n;
++    logic [5:1]       cost_tie_n;
      logic [5:0]       tie_block;
      logic [3:0][5:0]  tie_quad;
      logic [5:0]       best_tie;
-@@ -105,11 +107,22 @@
+@@ -105,11 +107,23 @@
          end
      end
  
@@ -104,20 +104,21 @@ Revision B: tie-break on the rate term in cost_compare and the sticky clamp flag
 +    // The compare reads it only when cost_valid is set, that is on the cycle
 +    // after satd_valid, and then it holds exactly what a load under
 +    // satd_valid would have taken. The register holds the key inverted, so
-+    // that a spare flop's QN drives the compare without an inverter.
++    // that a spare flop's QN drives the compare without an inverter. Every
++    // code length is odd, so the length is even and bit 0 of the key is 0.
 +    always_ff @(posedge clk) begin
-+        cost_tie_n <= ~(rate_length & {6{back_lambda_nonzero}});
++        cost_tie_n <= ~(rate_length[5:1] & {5{back_lambda_nonzero}});
 +    end
 +
 +    // Each tracker has its own tie bus, and all five carry the same key
-+    assign tie_block = ~cost_tie_n;
++    assign tie_block = {~cost_tie_n, 1'b0};
      for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_tie
 -        assign tie_quad[quadrant] = cost_seq;
-+        assign tie_quad[quadrant] = ~cost_tie_n;
++        assign tie_quad[quadrant] = {~cost_tie_n, 1'b0};
      end
  
      // compare and update
-@@ -154,6 +167,10 @@
+@@ -154,6 +168,10 @@
  
      assign block_done = best_valid & (best_precision == 2'd3);
  
@@ -138,7 +139,7 @@ Revision B: tie-break on the rate term in cost_compare and the sticky clamp flag
  
      // rate of the next SATD
      input  logic        satd_valid,
-@@ -143,6 +144,17 @@
+@@ -143,6 +144,21 @@
          end
      end
  
@@ -152,6 +153,10 @@ Revision B: tie-break on the rate term in cost_compare and the sticky clamp flag
 +    end
 +
 +    assert property (@(posedge clk) disable iff (rst) !satd_valid || (back_lambda_nonzero == (back_lambda != 10'd0)));
++
++    // Revision B's tie key keeps no bit 0, because a length is a sum of two
++    // odd code lengths
++    assert property (@(posedge clk) disable iff (rst) !length_valid || !length[0]);
 +
      // candidate being worked
      always_ff @(posedge gated_clk) begin
