@@ -298,10 +298,7 @@ set quad_nor0 [gate NOR2x1 eco_b_lambda_nor0 $lx $ly [list A [lindex $pair_or 0]
 set quad_nor1 [gate NOR2x1 eco_b_lambda_nor1 $lx $ly [list A [lindex $pair_or 2] B [lindex $pair_or 3]]]
 set octet_or [gate NAND2x1 eco_b_lambda_or_low $lx $ly [list A $quad_nor0 B $quad_nor1]]
 set nonzero [gate OR2x2 eco_b_lambda_nonzero $lx $ly [list A $octet_or B [lindex $pair_or 4]]]
-set nonzero_reg [take_spare SDFHx1 $lx $ly back_lambda_nonzero]
-attach $nonzero_reg D $nonzero
-set lambda_zero [flop_output $nonzero_reg eco_b_lambda_zero]
-set renames [list $nonzero_reg back_lambda_nonzero_reg]
+set renames {}
 
 # Tie key
 # Every tracker's tie input moves from the sequence number to cost_tie_n, B's
@@ -349,6 +346,20 @@ foreach load $eco_tie_loads {
 }
 
 lassign [centroid $tie_insts] tx ty
+
+# The register of lambda not 0 sits amid the tie loads, since its QN drives
+# the five mask gates beside the tie copies. Taken beside the lambda
+# registers (run eco-b-5), its x1 output drove about 75 um to the mask gates
+# at 328 ps of slew, over the 320 ps limit at SS; the OR gate of x2 now
+# drives that distance to its D, where a block's lambda arrives with cycles
+# to spare. It is taken before the copies, which would otherwise use every
+# spare flop near the loads. A spare buffer beside it drives the mask gates,
+# so that the flop's QN carries only the buffer and its scan link.
+set nonzero_reg [take_spare SDFHx1 $tx $ty back_lambda_nonzero]
+attach $nonzero_reg D $nonzero
+lassign [centre $nonzero_reg] zx zy
+set lambda_zero [gate BUFx4 eco_b_lambda_zero $zx $zy [list A [flop_output $nonzero_reg eco_b_lambda_zero_n]]]
+lappend renames $nonzero_reg back_lambda_nonzero_reg
 set tie_low [nearest_tie_net $tx $ty]
 set tie_net(0,0) $tie_low
 set tie_net(0,1) [gate INVx2 eco_b_tie0_n $tx $ty [list A $tie_low]]
@@ -425,9 +436,14 @@ set strobe [find_net $eco_point(strobe)]
 lassign [centroid [list [driver_of $clamp_x_n] [driver_of $clamp_y_high_n]]] cx cy
 set flag [take_spare SDFHx1 $cx $cy clamp_flag -1]
 set flag_n [flop_output $flag eco_b_clamp_flag_n]
-set clamp_xy_high [gate NAND2x1 eco_b_clamp_x_or_y_high $cx $cy [list A $clamp_x_n B $clamp_y_high_n]]
-set set_n [gate OAI21x1 eco_b_clamp_set_n $cx $cy [list A1 $clamp_xy_high A2 $clamp_y_low B $strobe]]
+# The flag's gates come from the flop's own cluster, so that the late clamp
+# selects cross the distance to the flop once. Taken near the selects' drivers
+# (run eco-b-5), the first NAND came from the cluster on the far side of the
+# drivers and drove 61 ps of wire back past them, and the path missed setup
+# by 13.7 ps at SS.
 lassign [centre $flag] fx fy
+set clamp_xy_high [gate NAND2x1 eco_b_clamp_x_or_y_high $fx $fy [list A $clamp_x_n B $clamp_y_high_n]]
+set set_n [gate OAI21x1 eco_b_clamp_set_n $fx $fy [list A1 $clamp_xy_high A2 $clamp_y_low B $strobe]]
 set reset_n [[[find_inst core_rst_reg] findITerm QN] getNet]
 set core_reset [nearest_copy $reset_n 1 $fx $fy]
 if {$core_reset eq ""} {
@@ -606,7 +622,10 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental -verbose
-detailed_route -output_drc $eco_dir/reports/eco_b_drc.rpt -droute_end_iter 64 -verbose 1
+# Vias land inside the M1 pin shapes, as in Revision A's routing, so that
+# the rerouted nets leave the M1 mask as it was
+detailed_route -output_drc $eco_dir/reports/eco_b_drc.rpt -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+    -droute_end_iter 64 -verbose 1
 set routed [clock seconds]
 set violations [drt::detailed_route_num_drvs]
 if {![string is integer -strict $violations]} {

@@ -95,6 +95,14 @@ foreach row $rows {
     puts $report [format "%-64s %10s %10s" {*}$row]
 }
 puts $report ""
+
+# Slew and capacitance violators of the whole design, since the new wires
+# load existing drivers as well as the spares
+tee -variable slew_log [list report_check_types -max_slew -max_capacitance -violators]
+set violators [regexp -all -line {VIOLATED} $slew_log]
+puts $report "slew and capacitance violators: $violators"
+puts $report [string trim $slew_log]
+puts $report ""
 close $report
 
 # The tie key starts the one-cycle compare, whose worst path is shown in full

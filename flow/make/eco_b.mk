@@ -7,6 +7,20 @@ ECO_B_START ?= $(BUILD)/final.odb
 ECO_B_NETLIST ?= $(BUILD)/final.v
 ECO_B_GDS_A ?= $(BUILD)/final.gds
 ECO_B_LOGS := $(ECO_B)/logs
+# Steps rerun when their inputs' content changes, not their dates, as for
+# Revision A: each has a stamp of its inputs' checksums under $(ECO_B_STAMPS)
+ECO_B_STAMPS := $(ECO_B)/stamps
+$(ECO_B_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(ECO_B_TOOL_VERSION); } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(ECO_B) $*: inputs changed"; fi
+
+$(ECO_B_STAMPS)/%.sha256: ECO_B_TOOL_VERSION = openroad -version
+$(ECO_B_STAMPS)/synth.sha256: ECO_B_TOOL_VERSION = yosys -V
+$(ECO_B_STAMPS)/eco_points.sha256: $(ECO_B_NETLIST) flow/eco_b_points.py
+$(ECO_B_STAMPS)/eco_b.sha256: $(ECO_B_START) $(ECO_B)/eco_points.tcl flow/eco_b.tcl $(FLOW_COMMON)
+$(ECO_B_STAMPS)/gds.sha256: $(ECO_B)/final.def flow/gds.py
+$(ECO_B_STAMPS)/extract.sha256: $(ECO_B)/final.odb flow/extract.tcl
 # Machines that run two levels at once share one detailed route at a time
 ROUTE_LOCK ?= build/route.lock
 
@@ -27,7 +41,7 @@ endef
 eco-b: $(ECO_B)/final.gds
 
 # Taps of the ECO in Revision A's netlist, found by simulation
-$(ECO_B)/eco_points.tcl: $(ECO_B_NETLIST) flow/eco_b_points.py
+$(ECO_B)/eco_points.tcl: $(ECO_B_STAMPS)/eco_points.sha256
 	$(call eco_b_run,eco_points,python3 flow/eco_b_points.py --netlist $(ECO_B_NETLIST) \
 	    --liberty-dir $(PLATFORM_DIR)/lib/NLDM --out $@)
 	@cat $(ECO_B_LOGS)/eco_points.log
@@ -40,7 +54,7 @@ $(ECO_B)/eco_points.tcl: $(ECO_B_NETLIST) flow/eco_b_points.py
 # taken off as well, at most three times.
 ECO_B_ACCESS_PINS = $(ECO_B)/access_pins.txt
 ECO_B_ATTEMPTS = 3
-$(ECO_B)/final.odb: $(ECO_B_START) $(ECO_B)/eco_points.tcl flow/eco_b.tcl $(FLOW_COMMON)
+$(ECO_B)/final.odb: $(ECO_B_STAMPS)/eco_b.sha256
 	@mkdir -p $(ECO_B_LOGS) $(ECO_B)/reports
 	@rm -f $(ECO_B_ACCESS_PINS) $@; touch $(ECO_B_ACCESS_PINS); \
 	for attempt in $$(seq 1 $(ECO_B_ATTEMPTS)); do \
@@ -72,7 +86,7 @@ $(ECO_B)/final.odb: $(ECO_B_START) $(ECO_B)/eco_points.tcl flow/eco_b.tcl $(FLOW
 # with ideal clocks (ECO_B_IDEAL_CLOCKS=1).
 ECO_B_IDEAL_CLOCKS ?= 0
 eco-b-edit: $(ECO_B)/edited.odb
-$(ECO_B)/edited.odb: $(ECO_B_START) $(ECO_B)/eco_points.tcl flow/eco_b.tcl $(FLOW_COMMON)
+$(ECO_B)/edited.odb: $(ECO_B_STAMPS)/eco_b.sha256
 	$(call eco_b_run,eco_b_edit,env ECO_START_DB=$(ECO_B_START) ECO_BUILD_DIR=$(ECO_B) ECO_ROUTE=0 \
 	    $(OPENROAD) flow/eco_b.tcl)
 	@test -s $@
@@ -87,14 +101,14 @@ $(ECO_B)/reports/edited_timing_%.txt: $(ECO_B)/edited.odb flow/eco_b_timing.tcl 
 $(ECO_B)/final.def $(ECO_B)/final.v: $(ECO_B)/final.odb
 	@test -s $@
 
-$(ECO_B)/final.gds: $(ECO_B)/final.def flow/gds.py
+$(ECO_B)/final.gds: $(ECO_B_STAMPS)/gds.sha256
 	$(call eco_b_run,gds,$(GDS_PYTHON) flow/gds.py --def $(ECO_B)/final.def --top amaryllis \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	    $(addprefix --black-box ,$(MACRO_MASTERS)) --out $@)
 	@test -s $@
 
 # Timing of the ECO's paths at SS and FF, each corner in a session of its own
-$(ECO_B)/final.spef: $(ECO_B)/final.odb flow/extract.tcl
+$(ECO_B)/final.spef: $(ECO_B_STAMPS)/extract.sha256
 	$(call eco_b_run,extract,env EXTRACT_DB=$(ECO_B)/final.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 	@test -s $@
 
@@ -125,7 +139,11 @@ negative-gds_layers: $(ECO_B_GDS_A)
 # would loop inside the build folder.
 BUILD_B ?= build/amaryllis_b
 SYNTH_B_ROOT := $(ECO_B)/synth_root
-$(ECO_B)/synth.v: $(BUILD_B)/rtl/patched.stamp design_b.json flow/synth.tcl
+RTL_B_FILES = $(addprefix $(BUILD_B)/rtl/,$(notdir $(RTL)))
+$(RTL_B_FILES): $(BUILD_B)/rtl/patched.stamp
+	@test -s $@
+$(ECO_B_STAMPS)/synth.sha256: $(RTL_B_FILES) design_b.json flow/synth.tcl $(wildcard flow/synth/*)
+$(ECO_B)/synth.v: $(ECO_B_STAMPS)/synth.sha256
 	@rm -rf $(SYNTH_B_ROOT) && mkdir -p $(SYNTH_B_ROOT)
 	cp design_b.json $(SYNTH_B_ROOT)/design.json
 	ln -s $(abspath flow) $(SYNTH_B_ROOT)/flow
