@@ -622,10 +622,7 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental -verbose
-# Vias land inside the M1 pin shapes, as in Revision A's routing, so that
-# the rerouted nets leave the M1 mask as it was
-detailed_route -output_drc $eco_dir/reports/eco_b_drc.rpt -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
-    -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $eco_dir/reports/eco_b_drc.rpt -droute_end_iter 64 -verbose 1
 set routed [clock seconds]
 set violations [drt::detailed_route_num_drvs]
 if {![string is integer -strict $violations]} {
