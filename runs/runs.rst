@@ -293,6 +293,16 @@ macros excluded.
      - 0 (second attempt)
      - 
      - ``eco_b_5.rst``
+   * - vip-1
+     - 7d97cf0 with the via-in-pin rule on M1 in the detailed route (signoff-4's global-route database)
+     - detailed route; the timing ECO's route stopped
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - ``vip_1.rst``
 
 Added cells of the routed runs
 ------------------------------
