@@ -252,15 +252,15 @@ of the routed design, and from Revision B's late changes.
    * - E1
      - Revision B's tie-break lands on the one-cycle compare. Built from spare gates, the tie bus missed setup by 313 ps.
      - high
-     - B's tie key comes from cost-stage registers, with assertions that each compare sees its own block's lambda and the last cycle's key. Directed bench cases cover equal costs with different rate terms in every precision and with lambda 0. The key's spare flops took the logic's LVT threshold after run eco-b-2 (-37 ps before routing). Routed on signoff-5's database (run eco-b-5), the worst path through the tie key meets setup at SS by 5.8 ps in the flow's extracted view: closed.
-     - ``test=tie_break`` in ``make bench-b``, B's assertions in every run of ``make assertions-b``, ``runs/eco_b_1.rst`` to ``runs/eco_b_3.rst``, ``runs/eco_b_5.rst``
+     - B's tie key comes from cost-stage registers, with assertions that each compare sees its own block's lambda and the last cycle's key. Directed bench cases cover equal costs with different rate terms in every precision and with lambda 0. The key's spare flops took the logic's LVT threshold after run eco-b-2 (-37 ps before routing). Routed on signoff-5's database, the worst path through the tie key meets setup at SS by 5.8 ps in the flow's extracted view in run eco-b-5 and by 8.5 ps in run eco-b-6, whose key register of lambda not 0 drives the mask gates through a spare buffer (eco-b-5: seven spare inputs at up to 327.8 ps of slew, over 320 ps). B's RTL now writes the key's bit 0 as the constant 0, as the ECO ties it, with an assertion that every length is even: closed.
+     - ``test=tie_break`` in ``make bench-b``, B's assertions in every run of ``make assertions-b``, ``runs/eco_b_1.rst`` to ``runs/eco_b_3.rst``, ``runs/eco_b_5.rst``, ``runs/eco_b_6.rst``
    * - E2
      - Revision B's sticky clamp flag must obey the status snapshot's rules.
      - medium
      - The flag travels in the snapshot, cleared by either reset through the logic, since spare flops have no asynchronous reset.
-     - ``test=clamp_flag`` in ``make bench-b`` (a clamp at each window edge, the flag after a ring read, a core reset and a ring reset), and status bit 1 read as 0 in every Revision A run. Open: routed, the flag's path misses setup at SS by 13.7 ps in the flow's view of run eco-b-5 (``runs/eco_b_5.rst``), from the candidate clamp decode through three spare gates to a spare flop on an early clock leaf.
+     - ``test=clamp_flag`` in ``make bench-b`` (a clamp at each window edge, the flag after a ring read, a core reset and a ring reset), and status bit 1 read as 0 in every Revision A run. Routed in run eco-b-5 the flag's path missed setup at SS by 13.7 ps, its first spare NAND taken from the cluster beyond the clamp selects' drivers; in run eco-b-6 the flag's gates come from its flop's cluster and the path meets setup by 17.7 ps in the flow's extracted view (``runs/eco_b_5.rst``, ``runs/eco_b_6.rst``): closed.
    * - E3
      - Revision B must leave cells, placement, the clock tree and every layer below V1 as in Revision A.
      - high
      - B is a script on A's final database that rewires spare cells only and routes on M2 to M7. Sign-off's frozen table and an own XOR of the two GDS files below V1 judge it.
-     - ``make own-gds_layers`` and its negative test (one box on M1 found), sign-off's ``frozen`` check. Open: on B's first routed database (run eco-b-5) every layer below M1, the placement and the clock tree are unchanged, but M1 differs by 199 XOR shapes (0.037 um2) where the new M1-to-M2 vias' enclosures reach past the pins, and the frozen check counts 97 M1 changes (``runs/eco_b_5.rst``).
+     - ``make own-gds_layers`` and its negative test (one box on M1 found), sign-off's ``frozen`` check. Open: on B's first routed database (run eco-b-5) every layer below M1, the placement and the clock tree are unchanged, but M1 differs by 199 XOR shapes (0.037 um2) where the new M1-to-M2 vias' enclosures reach past the pins, and the frozen check counts 97 M1 changes (``runs/eco_b_5.rst``). Run eco-b-6 reads 181 XOR shapes (0.033 um2) on M1 and every layer below it equal, and its frozen check counts 97 M1 changes, each a new M1-to-M2 via (``runs/eco_b_6.rst``). The router's via-in-pin rule on M1 in Revision A's route (run vip-1, ``runs/vip_1.rst``) still left 54,245 of 275,690 vias outside every single pin rectangle and stalled the timing ECO's route, so it was not taken; M2 stubs on the spares' pins in Revision A have not been tried.

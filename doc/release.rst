@@ -8,8 +8,8 @@ respin made by a script on Revision A's routed database. Both are the cell
 repository at one commit. Every file listed below is rebuilt from it by make
 with the installed tools and the ASAP7 platform, and none of them is
 committed. Revision A is signed off with the release bars (run
-signoff-5); Revision B is not, and the figures at the end show what it
-still misses.
+signoff-5); Revision B is not: in run eco-b-6 its only open item is the M1
+change, and the figures at the end give it.
 
 Levels
 ------
@@ -129,8 +129,8 @@ taken at. Run signoff-5 is signoff-4's build of the frozen RTL (made by
 make from an empty build folder at commit 5412dc4) through detailed
 routing, with the timing ECO, the final stage and the GDS made again at
 commit be3f85f, then ``signoff run --release`` and the own checks. Run
-eco-b-5 is Revision B's ECO on signoff-5's final database at commit
-bc62e30. Figures that rest on the SRAMs' typical-only models or on their
+eco-b-6 is Revision B's ECO on signoff-5's final database at commit
+92aabc9, with B's RTL at commit c102b9e. Figures that rest on the SRAMs' typical-only models or on their
 estimated 3 mW are estimates.
 
 .. list-table::
@@ -217,30 +217,30 @@ estimated 3 mW are estimates.
      - signoff-5
      - bc62e30
    * - Revision B, at most 30 spare gates for each change
-     - 16 gates and 31 flops for the tie-break, 11 gates and 3 flops for the clamp flag
-     - eco-b-5
-     - bc62e30
+     - 17 gates and 31 flops for the tie-break, 11 gates and 3 flops for the clamp flag
+     - eco-b-6
+     - 92aabc9
    * - Revision B, routed by the ECO script alone
-     - 133 nets routed again on M2 to M7, 0 violations at the second attempt
-     - eco-b-5
-     - bc62e30
+     - 134 nets routed again on M2 to M7, 0 violations at the second attempt
+     - eco-b-6
+     - 92aabc9
    * - Revision B, setup at SS
-     - **-13.7 ps** on the clamp flag path, +5.8 ps through the tie key (flow's extracted view)
-     - eco-b-5
-     - bc62e30
+     - +8.5 ps in the flow's extracted view and met in sign-off's timing: clamp flag +17.7 ps, tie key +8.5 ps; no slew, capacitance or fanout miss
+     - eco-b-6
+     - 92aabc9
    * - Revision B, equivalent to its RTL
-     - equivalence with B's resynthesised RTL passed (6 of 6); sign-off's rtl check left 692 of 11,503 registers unproved (listed)
-     - eco-b-5
-     - bc62e30
+     - equivalence with B's resynthesised RTL and sign-off's rtl check against B's RTL both passed
+     - eco-b-6
+     - 92aabc9
    * - Revision B, cells, placement, tree and layers below V1 unchanged
-     - frozen check 8 of 9: placement, clock tree, pins and outline pass; 97 M1 changes at new M1-to-M2 vias (listed); the own GDS comparison finds M1 changed by 199 XOR shapes (0.037 um2) and every layer below M1 equal (listed)
-     - eco-b-5
-     - bc62e30
+     - frozen check 8 of 9: placement, clock tree, pins, base layers and outline pass; 97 M1 changes at new M1-to-M2 vias (listed); the own GDS comparison finds M1 changed by 181 XOR shapes (0.033 um2) and every layer below M1 equal (listed)
+     - eco-b-6
+     - 92aabc9
    * - Revision B, signed off with Revision A's limits
-     - SIGNOFF OPEN, not signed off: setup -13.7 ps on the clamp flag, 7 spare inputs over the slew limit, and the two items above, all listed; DRC, LVS, routing, gate simulation, bench, clocks, power and drop pass
-     - eco-b-5
-     - bc62e30
+     - SIGNOFF OPEN, not signed off: 28 checks passed (DRC, LVS, routing, equivalence, rtl, gate simulation, bench, coverage, mutants, slack, electrical, clocks, power, drop and the rest); open only the frozen M1 item above
+     - eco-b-6
+     - 92aabc9
    * - hand-off views of Revision B and their pin check
      - written by ``make views VIEWS_LEVEL=amaryllis_b``; LEF and the three Liberty models name the netlist's 32 ports with their directions and widths
-     - eco-b-5
-     - bc62e30
+     - eco-b-6
+     - 92aabc9

@@ -303,6 +303,16 @@ macros excluded.
      - 0
      - 
      - ``vip_1.rst``
+   * - eco-b-6
+     - 92aabc9 (signoff-5's final database)
+     - Revision B's ECO with other spares, routed, its GDS, timing and sign-off
+     - +8.5
+     - 0
+     - +4.5
+     - 0
+     - 0 (second attempt)
+     - 
+     - ``eco_b_6.rst``
 
 Added cells of the routed runs
 ------------------------------

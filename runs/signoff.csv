@@ -23,7 +23,7 @@ amaryllis_b,hold_slack_ns,0.004473
 amaryllis_b,max_delays_ns,0.84175
 amaryllis_b,period_ns,0.84175
 amaryllis_b,power_mw,226.499
-amaryllis_b,setup_slack_ns,-0.013683
-amaryllis_b,synth_cells,79914
+amaryllis_b,setup_slack_ns,0.008521
+amaryllis_b,synth_cells,79573
 amaryllis_b,timed_endpoints,47368
-amaryllis_b,wire_length_um,540094
+amaryllis_b,wire_length_um,540131

@@ -33,7 +33,7 @@ from an empty build folder at commit 5412dc4 through detailed routing, with
 the timing ECO, the final stage and the GDS made again from commit be3f85f,
 whose ECO splits the clock leaves over the slew limit; then a full
 sign-off run with the release bars and the own checks. Revision B's figures
-come from run eco-b-5 (`runs/eco_b_5.rst`), B's ECO on signoff-5's final
+come from run eco-b-6 (`runs/eco_b_6.rst`), B's ECO on signoff-5's final
 database. The level is flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
@@ -59,7 +59,8 @@ database. The level is flat, so sign-off's timing is the flat timing.
 | SLVT share | at most 25% of cells | 7.51% | signoff-5, own check |
 | mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-4 |
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-4 |
-| Revision B, setup at SS | slack at least 0 | **-13.7 ps** on the clamp flag path (flow's view); tie-break +5.8 ps | eco-b-5 |
+| Revision B, setup at SS | slack at least 0 | +8.5 ps (clamp flag +17.7 ps, tie key +8.5 ps; eco-b-5: **-13.7 ps**), flow's extracted view | eco-b-6 |
+| Revision B, M1 and every layer below V1 unchanged | XOR finds nothing | **M1: 181 XOR shapes, 0.033 um2**; every layer below M1 equal | eco-b-6, own check |
 
 Misses are in bold. Paths through the macros rest on their typical-only
 timing views and are estimates. The tree's figures are read with the
@@ -70,7 +71,7 @@ timing view's 5% late derate.
 Release 1.0 (`doc/release.rst`) is both levels signed off, with their
 views and notes. At this commit Revision A is signed off with the release
 bars and Revision B is open, so 1.0 is not yet complete. The figures below
-come from runs signoff-5 (commit be3f85f) and eco-b-5 (commit bc62e30).
+come from runs signoff-5 (commit be3f85f) and eco-b-6 (commit 92aabc9).
 
 Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose runs pass on
@@ -93,37 +94,45 @@ took the one leaf that signoff-4 missed the slew limit on (149.3 ps) to
 and 58.0 ps of flop skew at SS, from 364.4 and 73.5). Its hand-off views
 (`make views`) are written and their pin check passes.
 
-Revision B (`amaryllis_b`) has its first routed database: B's ECO
-(`make eco-b`) rewired 61 spare cells on signoff-5's final database and
-routed 133 nets clean at its second attempt, after DRT-1231 on two
-scan-enable pins stopped the first (run eco-b-5). Its views are written and
-their pin check passes. Its sign-off (`signoff run
-signoff/amaryllis_b.toml`) passes DRC, LVS, routing, equivalence with B's
-resynthesised RTL, gate simulation, the bench, coverage, mutants, clocks,
-power and the drop, and ends SIGNOFF OPEN: it is not signed off (below).
+Revision B (`amaryllis_b`) is routed by its ECO alone (`make eco-b`, run
+eco-b-6): 62 spare cells rewired on signoff-5's final database, 134 nets
+routed clean on M2 to M7 at the second attempt, after DRT-1231 on two
+scan-enable pins stopped the first, as in eco-b-4 and eco-b-5. Its clamp
+flag's gates now come from its flop's cluster and its lambda-not-0
+register drives the tie key's mask gates through a spare buffer, which
+took the flag's path from -13.7 to +17.7 ps at SS and the seven slow spare
+inputs under the slew limit; B's RTL writes the tie key's bit 0 as the
+constant 0, as the ECO ties it, which lets sign-off's rtl check pair and
+prove every register. Its sign-off with `--record`
+(`signoff run signoff/amaryllis_b.toml`) passes 28 checks, setup (+8.5 ps
+at SS), hold (+4.5 ps at FF), slew, DRC, LVS, equivalence, rtl, gate
+simulation, bench, coverage, mutants, clocks, power and drop among them,
+and ends SIGNOFF OPEN with only the frozen M1 item open (below). Its views
+were written again and their pin check passes.
 
-Open, each a row of `signoff/pending` under `amaryllis_b` with its figure:
+The RTL's assertions were compiled out of every sign-off bench run, which
+builds without Verilator's `--assert`, although the review table said they
+were checked. `make assertions` and `make assertions-b` now run every bench
+run of A and B with them on (all pass, none fires), and CI runs both.
 
-* Revision B's clamp flag path misses setup at SS by 13.7 ps at sign-off
-  (launch through the candidate clamp decode, three spare gates, and a
-  spare flop on a clock leaf 42 ps early); the tie-break path meets it by
-  5.8 ps. Seven inputs of B's spare gates miss the 320 ps slew limit at SS
-  (worst 327.8 ps). Other spares (a flop on a later leaf, gates nearer the
-  tap, a second driver) have not been tried.
-* Sign-off's frozen check counts 97 M1 changes on Revision B, new
-  M1-to-M2 vias where the rerouted nets reach cell pins, and the own GDS
-  comparison (`gds_layers`) confirms it on the mask: M1 differs by 199 XOR
-  shapes (0.037 um2), where the vias' M1 enclosures reach past the pins,
-  while every layer below M1 is equal. So B is not yet metal-only above
-  M1 as the specification asks; landing the vias inside the pins' shapes,
-  or spare pins brought up to M2 in Revision A, have not been tried.
-* Sign-off's rtl check proves 692 of B's 11,503 registers' next states
-  not equal to B's RTL, with 102 RTL and 82 netlist registers unmatched by
-  name; the equivalence with B's resynthesised RTL passes. Not traced yet.
-* Revision B's first sign-off ran before `runs/signoff.csv` held a row for
-  it and before these rows were listed, and ended SIGNOFF FAIL; a second
-  full run with `--record` wrote B's row and ended SIGNOFF OPEN, with only
-  the rows above open (`runs/eco_b_5.rst`).
+Open (the M1 item is the only row of `signoff/pending`, under
+`amaryllis_b:frozen` and the own key `gds_layers`):
+
+* M1 of Revision B is not identical to Revision A's. Where a net that B
+  routes again reaches a cell pin, its new M1-to-M2 via's enclosure can
+  reach past the pin's M1 shape, and a removed via of A's can leave one;
+  the own GDS comparison (`gds_layers`) finds M1 changed by 181 XOR shapes
+  (0.033 um2) in run eco-b-6 (eco-b-5: 199, 0.037 um2). Every layer below M1 is equal. Sign-off's frozen check
+  counts each new via on M1 as a change (97 in run eco-b-6). A trial route of
+  Revision A with the router's via-in-pin rule on M1 (run vip-1) left
+  54,245 of 275,690 vias outside every single pin rectangle (126,471 of
+  275,808 without it) and stalled the timing ECO's route, so it was not
+  taken. M2 stubs on the spare pins in Revision A, reached by B without
+  routing other nets again, have not been tried.
+* Release 1.0 asks for one `make signoff` from a clean checkout building
+  both levels; no such run has been made. Revision A's figures come from
+  signoff-4's build (made from an empty folder) with the ECO and later
+  stages made again in signoff-5, and Revision B's from the ECO on it.
 * The clock tree's leaves are routed on M2 and M3, since the clock layer
   range of M4 to M7 binds only the nets above them; the ECO's split mends
   the leaf where that broke the slew limit. The tree's margins at SS are
@@ -149,14 +158,17 @@ does not contain. Only its verdict SIGNOFF PASS counts as signed off.
     make signoff        # both of the above
     make views          # hand-off views of a level (VIEWS_LEVEL=amaryllis_b for Revision B)
     make bench-b        # Revision B's bench runs on B's RTL
+    make assertions     # the bench runs with the RTL's assertions on (assertions-b for Revision B)
     make ci             # the test command: model, bench, coverage, mutants, flow to the scan chains, checks
 
 `make` keeps every stage's checkpoint under `build/amaryllis/` and reruns a
 stage only when the content of its inputs changes. Runs pin their thread
 count (`THREADS`, 4 by default, and `ROUTE_THREADS` for detailed routing and
 the ECO's route, `THREADS` by default). Runs signoff-4 and signoff-5 were
-made with `THREADS=8 ROUTE_THREADS=12`, and Revision B's ECO in run eco-b-5
-with `THREADS=12`. Revision B's ECO takes about 36 GB and a full sign-off
+made with `THREADS=8 ROUTE_THREADS=12`, and Revision B's ECO in runs eco-b-5
+and eco-b-6 with `THREADS=12`. Revision B's steps rerun on the content of
+their inputs too; two makes that build Revision B's GDS at once write the
+same file, so run one at a time. Revision B's ECO takes about 36 GB and a full sign-off
 run about 13 GB in its main process, so on a 48 GB machine they run one
 after the other.
 
