@@ -541,45 +541,7 @@ if {!$route} {
     exit
 }
 
-# M1 segments and patches of the touched nets. Via enclosures are not
-# counted here; in run eco-b-5 the GDS comparison found that the new vias'
-# M1 enclosures reach past the pins' shapes, so this count alone does not
-# show M1 unchanged (make own-gds_layers does).
-set decoder [odb::dbWireDecoder]
-proc m1_shapes {nets} {
-    global decoder
-    set path_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
-        $::odb::dbWireDecoder_VWIRE]
-    set point_codes [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
-    set via_codes [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
-    set count 0
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        $decoder begin $wire
-        set layer ""
-        set drawing 0
-        while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-            if {$code in $path_codes} {
-                set layer [[$decoder getLayer] getName]
-                set drawing 0
-            } elseif {$code in $point_codes} {
-                if {$drawing && $layer eq "M1"} {
-                    incr count
-                }
-                set drawing 1
-            } elseif {$code in $via_codes} {
-                set layer [[$decoder getLayer] getName]
-                set drawing 1
-            } elseif {$code == $::odb::dbWireDecoder_RECT && [[$decoder getLayer] getName] eq "M1"} {
-                incr count
-            }
-        }
-    }
-    return $count
-}
+source flow/eco_b_vias.tcl
 
 # Routing
 # Pins that an earlier attempt found without an access point (DRT-1231) lose
@@ -587,12 +549,14 @@ proc m1_shapes {nets} {
 # eco-b-4 retried inside the same session after the error; that second
 # detailed_route began at 21,431 violations although only one seven-pin net
 # had been added, so each attempt now starts in a session of its own from
-# Revision A's database (flow/make/eco_b.mk).
+# Revision A's database (flow/make/eco_b.mk). Pins that every attempt of runs
+# eco-b-5 and eco-b-6 named are listed in flow/eco_b_access_pins.txt, which
+# the first attempt reads already.
 set blocked {}
 if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
     set file [open $::env(ECO_ACCESS_PINS)]
     foreach name [split [string trim [read $file]] \n] {
-        if {$name eq ""} {
+        if {$name eq "" || [string match "#*" $name]} {
             continue
         }
         # The log escapes the brackets of flattened names; the database may not
@@ -613,8 +577,23 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)
 }
 set m1_before [m1_shapes [dict values $touched]]
 
+# Revision A's M1-to-M2 vias on these nets, by the pin each lands on, for the
+# route session to keep (flow/eco_b_vias.tcl)
+set found [access_record [dict values $touched]]
+set file [open $eco_dir/route_vias.txt w]
+dict for {key entries} $found {
+    foreach entry $entries {
+        lassign $entry x y via stub
+        puts $file [list $key $x $y [$via getName] $stub]
+    }
+}
+close $file
+
 # Every touched net loses its wires and is routed again on M2 to M7, the
-# signal layers that open_checkpoint sets.
+# signal layers that open_checkpoint sets. The guides go into the database
+# for the route session, which runs without timing views: the route's own
+# masters (flow/eco_b_vias.tcl) have none, and the timing engine cannot
+# swap an instance onto a master without one.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -622,47 +601,26 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental -verbose
-detailed_route -output_drc $eco_dir/reports/eco_b_drc.rpt -droute_end_iter 64 -verbose 1
-set routed [clock seconds]
-set violations [drt::detailed_route_num_drvs]
-if {![string is integer -strict $violations]} {
-    error "unreadable violation count '$violations'"
-}
-set m1_after [m1_shapes [dict values $touched]]
-
-# Database, DEF and netlist of level amaryllis_b
-set fill_masters {}
-foreach vt $vt_flavours {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_masters ${name}_ASAP7_75t_$vt
+foreach {name net} $touched {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "net $name has no route guide after the incremental global route"
     }
 }
-if {$violations > 0} {
-    write_db $eco_dir/final_failed.odb
-} else {
-    write_db $eco_dir/final.odb
-    write_def $eco_dir/final.def
-    write_verilog -remove_cells $fill_masters $eco_dir/final.v
+write_db $eco_dir/route_start.odb
+set file [open $eco_dir/route_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $file $name
 }
+close $file
 
 write_report $eco_dir/reports/eco_b.txt
 set report [open $eco_dir/reports/eco_b.txt a]
 puts $report "nets routed again: [dict size $touched]"
 puts $report "of which untouched nets that DRT-1231 named: [llength $blocked] {[join $blocked " "]}"
-puts $report "M1 segments and patches on these nets: $m1_before before, $m1_after after"
-puts $report "violations after the incremental route: $violations"
+puts $report "M1 segments and patches on these nets before: $m1_before"
+puts $report "M1-to-M2 vias of Revision A on these nets: [llength [concat {*}[dict values $found]]],\
+    on [dict size $found] pins; matching no pin of a touched net: [llength $::access_lost]\
+    {[join $::access_lost ", "]}"
 puts $report "edits, s: [expr {$edited - $start}]"
-puts $report "incremental route, s: [expr {$routed - $edited}]"
-puts $report ""
-puts $report "nets:"
-foreach name [lsort [dict keys $touched]] {
-    puts $report "    $name"
-}
+puts $report "incremental global route, s: [expr {[clock seconds] - $edited}]"
 close $report
-
-if {$violations > 0} {
-    error "the incremental route leaves $violations violations, see $eco_dir/reports/eco_b_drc.rpt"
-}
-if {$m1_after > 0} {
-    error "the router left $m1_after M1 shapes on the rerouted nets"
-}

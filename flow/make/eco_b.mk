@@ -18,7 +18,8 @@ $(ECO_B_STAMPS)/%.sha256: FORCE
 $(ECO_B_STAMPS)/%.sha256: ECO_B_TOOL_VERSION = openroad -version
 $(ECO_B_STAMPS)/synth.sha256: ECO_B_TOOL_VERSION = yosys -V
 $(ECO_B_STAMPS)/eco_points.sha256: $(ECO_B_NETLIST) flow/eco_b_points.py
-$(ECO_B_STAMPS)/eco_b.sha256: $(ECO_B_START) $(ECO_B)/eco_points.tcl flow/eco_b.tcl $(FLOW_COMMON)
+$(ECO_B_STAMPS)/eco_b.sha256: $(ECO_B_START) $(ECO_B)/eco_points.tcl flow/eco_b.tcl flow/eco_b_route.tcl \
+    flow/eco_b_vias.tcl flow/eco_b_access_pins.txt $(FLOW_COMMON)
 $(ECO_B_STAMPS)/gds.sha256: $(ECO_B)/final.def flow/gds.py
 $(ECO_B_STAMPS)/extract.sha256: $(ECO_B)/final.odb flow/extract.tcl
 # Machines that run two levels at once share one detailed route at a time
@@ -51,18 +52,23 @@ $(ECO_B)/eco_points.tcl: $(ECO_B_STAMPS)/eco_points.sha256
 # can stop on DRT-1231, a pin left without an access point on a net that the
 # ECO did not touch. Such pins are collected from the log, and the ECO starts
 # again from Revision A's database in a new session with their nets' wires
-# taken off as well, at most three times.
+# taken off as well, at most three times. The pins that earlier runs named
+# (flow/eco_b_access_pins.txt) are taken off at the first attempt. Each
+# attempt is two sessions: the edits and global route with timing views
+# (flow/eco_b.tcl), then the detailed route without them
+# (flow/eco_b_route.tcl).
 ECO_B_ACCESS_PINS = $(ECO_B)/access_pins.txt
 ECO_B_ATTEMPTS = 3
 $(ECO_B)/final.odb: $(ECO_B_STAMPS)/eco_b.sha256
 	@mkdir -p $(ECO_B_LOGS) $(ECO_B)/reports
-	@rm -f $(ECO_B_ACCESS_PINS) $@; touch $(ECO_B_ACCESS_PINS); \
+	@rm -f $(ECO_B_ACCESS_PINS) $@; grep -v '^#' flow/eco_b_access_pins.txt > $(ECO_B_ACCESS_PINS); \
 	for attempt in $$(seq 1 $(ECO_B_ATTEMPTS)); do \
 	    log=$(ECO_B_LOGS)/eco_b_$$attempt.log; \
 	    echo "eco_b: attempt $$attempt started"; \
 	    start=$$(date +%s); \
 	    if env ECO_START_DB=$(ECO_B_START) ECO_BUILD_DIR=$(ECO_B) ECO_ACCESS_PINS=$(ECO_B_ACCESS_PINS) \
-	        flock $(ROUTE_LOCK) $(OPENROAD) flow/eco_b.tcl > $$log 2>&1; then \
+	        flock $(ROUTE_LOCK) sh -c '$(OPENROAD) flow/eco_b.tcl && $(OPENROAD) flow/eco_b_route.tcl' \
+	        > $$log 2>&1; then \
 	        cp $$log $(ECO_B_LOGS)/eco_b.log; \
 	        echo "eco_b: done in $$(( $$(date +%s) - start )) s at attempt $$attempt"; \
 	        exit 0; \
