@@ -116,7 +116,17 @@ foreach master [$lib getMasters] {
         }
     }
 }
+# The instances' access points still name the route masters' pins; they
+# go, and the router's pin access runs again on the cells' own masters, for
+# the checks that read them
+foreach swap $swaps {
+    foreach iterm [[$block findInst [lindex $swap 0]] getITerms] {
+        $iterm clearPrefAccessPoints
+    }
+}
 odb::dbLib_destroy $lib
+set enclosed [access_enclose]
+pin_access
 set outside [access_new_vias $nets]
 set m1_after [m1_shapes $nets]
 
@@ -145,6 +155,8 @@ puts $report "M1-to-M2 vias of Revision A kept: $added on [dict size $::access_k
     $::access_stubs of them off the M3 tracks with an M2 stub to the next one"
 puts $report "kept vias on nets left with their driver alone, with a stub: [llength $::access_lone]\
     {[join $::access_lone ", "]}; not kept, no side clear: [llength $::access_dropped] {[join $::access_dropped ", "]}"
+puts $report "kept vias given an M2 segment for V1's enclosure: $enclosed;\
+    no side clear: [llength $::access_unenclosed] {[join $::access_unenclosed ", "]}"
 puts $report "M1-to-M2 vias neither kept nor inside one pin rectangle: [llength $outside] {[join $outside ", "]}"
 puts $report "M1 segments and patches on these nets: $m1_before before, $m1_after after"
 puts $report "violations after the incremental route: $violations"

@@ -545,22 +545,29 @@ proc access_m2_reaches {net rect} {
     return 0
 }
 
-# The M2 shapes of the die inside a rectangle: other nets' wires (any width
-# taken as double, for non-default rules), their vias' and patches' M2, cell
-# shapes on M2 and the supply rails. Nets are looked for within 5 um of
+# The M2 shapes of the die inside a rectangle: other nets' wires (double
+# width on a net with a non-default rule), their vias' M2, 50 nm about each
+# patch's point, cell shapes on M2 and the supply rails. Nets are looked for within 5 um of
 # their pins' box.
 proc access_m2_near {rect skip} {
     global block
     lassign $rect zx0 zy0 zx1 zy1
     set shapes {}
     set margin 5000
-    foreach net [$block getNets] {
-        if {$net eq $skip || [$net getWire] eq "NULL"} {
-            continue
+    if {![info exists ::access_net_boxes]} {
+        set ::access_net_boxes {}
+        foreach net [$block getNets] {
+            if {[$net getWire] eq "NULL"} {
+                continue
+            }
+            set box [$net getTermBBox]
+            lappend ::access_net_boxes [list $net [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         }
-        set box [$net getTermBBox]
-        if {[$box xMin] - $margin > $zx1 || [$box xMax] + $margin < $zx0 ||
-            [$box yMin] - $margin > $zy1 || [$box yMax] + $margin < $zy0} {
+    }
+    foreach entry $::access_net_boxes {
+        lassign $entry net bx0 by0 bx1 by1
+        if {$net eq $skip || $bx0 > $zx1 || $bx1 < $zx0 || $by0 > $zy1 || $by1 < $zy0} {
             continue
         }
         set decoder [odb::dbWireDecoder]
@@ -574,7 +581,9 @@ proc access_m2_near {rect skip} {
             } elseif {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
                 lassign [$decoder getPoint] x y
                 if {$layer eq "M2"} {
-                    set half 18
+                    # Half the default width, or the width itself on a net
+                    # with a non-default rule (the clock tree's double width)
+                    set half [expr {[$net getNonDefaultRule] eq "NULL" ? 9 : 18}]
                     if {$last eq ""} {
                         set last [list $x $y]
                     }
@@ -821,3 +830,72 @@ proc m1_shapes {nets} {
     return $count
 }
 
+
+# V1 wants more M2 on one side than the via's own 5 nm (the deck's
+# V1.M2.EN.2; run eco-b-7's first sign-off found 46 kept vias with 5 nm on
+# both sides). Revision A's router gave each via a wire along its track or
+# a patch. A kept via without a stub whose net's M2 does not run on past it
+# on its track gets a 14 nm segment along the track (M2 from 14 nm on one
+# side to 23 nm on the other with the via, as Revision A's patches have),
+# or else an 8 nm one (8 nm of enclosure, where the deck's opening by
+# 2.5 nm on each side removes anything under 5 nm), on a side where no other
+# shape comes within M2's end-to-end spacing along the track or its spacing
+# across it. Returns the number of segments added;
+# ::access_unenclosed lists the vias where neither side is clear.
+proc access_enclose {} {
+    global block
+    set m2 [[[ord::get_db] getTech] findLayer M2]
+    set ::access_unenclosed {}
+    set added 0
+    dict for {key entries} $::access_kept {
+        set iterm [$block findITerm $key]
+        if {$iterm eq "NULL"} {
+            error "kept via's pin $key not found"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach entry $entries {
+            lassign $entry x y via stub
+            if {$stub != $x || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set covered 0
+            foreach segment [access_m2_segments $net] {
+                lassign $segment x0 y0 x1 y1
+                if {$y0 == $y && $y1 == $y && min($x0, $x1) <= $x && max($x0, $x1) >= $x &&
+                    (max($x0, $x1) >= $x + 5 || min($x0, $x1) <= $x - 5)} {
+                    set covered 1
+                    break
+                }
+            }
+            if {$covered} {
+                continue
+            }
+            set placed 0
+            foreach far [list [expr {$x + 14}] [expr {$x - 14}] [expr {$x + 8}] [expr {$x - 8}]] {
+                if {$far > $x} {
+                    set zone [list [expr {$x + 14}] [expr {$y - 27}] [expr {$far + 9 + 31}] [expr {$y + 27}]]
+                } else {
+                    set zone [list [expr {$far - 9 - 31}] [expr {$y - 27}] [expr {$x - 14}] [expr {$y + 27}]]
+                }
+                if {[llength [access_m2_near $zone $net]] == 0} {
+                    set encoder [odb::dbWireEncoder]
+                    $encoder append [$net getWire]
+                    $encoder newPath $m2 ROUTED
+                    $encoder addPoint $x $y
+                    $encoder addPoint $far $y
+                    $encoder end
+                    incr added
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend ::access_unenclosed "$key at [access_um $x] [access_um $y]"
+            }
+        }
+    }
+    return $added
+}
