@@ -313,6 +313,16 @@ macros excluded.
      - 0 (second attempt)
      - 
      - ``eco_b_6.rst``
+   * - eco-b-7
+     - 6e2b901 (signoff-5's final database)
+     - Revision B's ECO keeping Revision A's M1-to-M2 vias, routed, its GDS, timing and sign-off
+     - +8.6
+     - 0
+     - +4.5
+     - 0
+     - 0 (first attempt)
+     - 
+     - ``eco_b_7.rst``
 
 Added cells of the routed runs
 ------------------------------

@@ -33,7 +33,7 @@ from an empty build folder at commit 5412dc4 through detailed routing, with
 the timing ECO, the final stage and the GDS made again from commit be3f85f,
 whose ECO splits the clock leaves over the slew limit; then a full
 sign-off run with the release bars and the own checks. Revision B's figures
-come from run eco-b-6 (`runs/eco_b_6.rst`), B's ECO on signoff-5's final
+come from run eco-b-7 (`runs/eco_b_7.rst`), B's ECO on signoff-5's final
 database. The level is flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
@@ -59,8 +59,8 @@ database. The level is flat, so sign-off's timing is the flat timing.
 | SLVT share | at most 25% of cells | 7.51% | signoff-5, own check |
 | mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-4 |
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-4 |
-| Revision B, setup at SS | slack at least 0 | +8.5 ps (clamp flag +17.7 ps, tie key +8.5 ps; eco-b-5: **-13.7 ps**), flow's extracted view | eco-b-6 |
-| Revision B, M1 and every layer below V1 unchanged | XOR finds nothing | **M1: 181 XOR shapes, 0.033 um2**; every layer below M1 equal | eco-b-6, own check |
+| Revision B, setup at SS | slack at least 0 | +8.6 ps (clamp flag +15.4 ps, tie key +8.6 ps), flow's extracted view | eco-b-7 |
+| Revision B, M1 and every layer below V1 unchanged | XOR finds nothing | **M1: 5 XOR shapes, 0.0007 um2** at 4 places (eco-b-6: 181, 0.033 um2); every layer below M1 equal | eco-b-7, own check |
 
 Misses are in bold. Paths through the macros rest on their typical-only
 timing views and are estimates. The tree's figures are read with the
@@ -71,7 +71,8 @@ timing view's 5% late derate.
 Release 1.0 (`doc/release.rst`) is both levels signed off, with their
 views and notes. At this commit Revision A is signed off with the release
 bars and Revision B is open, so 1.0 is not yet complete. The figures below
-come from runs signoff-5 (commit be3f85f) and eco-b-6 (commit 92aabc9).
+come from runs signoff-5 (commit be3f85f) and eco-b-7 (route from commit
+6e2b901, the steps after it from commit 8e7cd0c).
 
 Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose runs pass on
@@ -95,40 +96,42 @@ and 58.0 ps of flop skew at SS, from 364.4 and 73.5). Its hand-off views
 (`make views`) are written and their pin check passes.
 
 Revision B (`amaryllis_b`) is routed by its ECO alone (`make eco-b`, run
-eco-b-6): 62 spare cells rewired on signoff-5's final database, 134 nets
-routed clean on M2 to M7 at the second attempt, after DRT-1231 on two
-scan-enable pins stopped the first, as in eco-b-4 and eco-b-5. Its clamp
-flag's gates now come from its flop's cluster and its lambda-not-0
-register drives the tie key's mask gates through a spare buffer, which
-took the flag's path from -13.7 to +17.7 ps at SS and the seven slow spare
-inputs under the slew limit; B's RTL writes the tie key's bit 0 as the
-constant 0, as the ECO ties it, which lets sign-off's rtl check pair and
-prove every register. Its sign-off with `--record`
-(`signoff run signoff/amaryllis_b.toml`) passes 28 checks, setup (+8.5 ps
-at SS), hold (+4.5 ps at FF), slew, DRC, LVS, equivalence, rtl, gate
-simulation, bench, coverage, mutants, clocks, power and drop among them,
-and ends SIGNOFF OPEN with only the frozen M1 item open (below). Its views
-were written again and their pin check passes.
+eco-b-7): 62 spare cells rewired on signoff-5's final database, 134 nets
+routed clean on M2 to M7 at the first attempt. The route now keeps
+Revision A's M1-to-M2 vias in place on the nets it routes again: each
+instance on them gets a master of its own for the route whose pin is the
+old via's cut and M2, and after the route the cells' own masters and the
+old vias come back (`flow/eco_b_vias.tcl`, `flow/eco_b_route.tcl`). That
+took the M1 change from 181 XOR shapes in eco-b-6 to 5. Setup at SS is
++8.6 ps in the flow's view (clamp flag +15.4 ps), hold +4.5 ps at FF. Its
+sign-off with `--record` passes DRC, LVS, equivalence, rtl, gate
+simulation, bench, coverage, mutants, slack, clocks, power and drop, and
+ends SIGNOFF OPEN with the frozen M1 item and 7 M2 markers of the
+routing check open, both listed (below). B's views were written again from this database
+(`make views VIEWS_LEVEL=amaryllis_b`), and their pin check passes.
 
 The RTL's assertions were compiled out of every sign-off bench run, which
 builds without Verilator's `--assert`, although the review table said they
 were checked. `make assertions` and `make assertions-b` now run every bench
 run of A and B with them on (all pass, none fires), and CI runs both.
 
-Open (the M1 item is the only row of `signoff/pending`, under
-`amaryllis_b:frozen` and the own key `gds_layers`):
+Open (the rows of `signoff/pending`, under `amaryllis_b:frozen`,
+`amaryllis_b:routing` and the own key `gds_layers`):
 
-* M1 of Revision B is not identical to Revision A's. Where a net that B
-  routes again reaches a cell pin, its new M1-to-M2 via's enclosure can
-  reach past the pin's M1 shape, and a removed via of A's can leave one;
-  the own GDS comparison (`gds_layers`) finds M1 changed by 181 XOR shapes
-  (0.033 um2) in run eco-b-6 (eco-b-5: 199, 0.037 um2). Every layer below M1 is equal. Sign-off's frozen check
-  counts each new via on M1 as a change (97 in run eco-b-6). A trial route of
-  Revision A with the router's via-in-pin rule on M1 (run vip-1) left
-  54,245 of 275,690 vias outside every single pin rectangle (126,471 of
-  275,808 without it) and stalled the timing ECO's route, so it was not
-  taken. M2 stubs on the spare pins in Revision A, reached by B without
-  routing other nets again, have not been tried.
+* M1 of Revision B is not identical to Revision A's. In run eco-b-7 the
+  own GDS comparison (`gds_layers`) finds M1 changed by 5 XOR shapes
+  (0.0007 um2) at 4 places (eco-b-6: 181, 0.033 um2): a new via on a spare
+  buffer's output 3 nm off its pin bar, one old via dropped on a net that
+  the edit left with its driver alone, and vias of two nets that the ECO
+  does not touch but the router moved. Every layer below M1 is equal.
+  Sign-off's frozen check counts 35 M1 changes, each a new via where
+  Revision A had none on that net, most of them inside their pins' M1.
+* Revision B's routing check finds 7 M2 markers in run eco-b-7: minimum
+  area at 5 kept vias that got no M2 segment (no side was clear for it
+  after the route), and 2 corner-spacing markers whose cause is not yet
+  found. The fix planned for both M1 and these is to put the stubs and
+  segments into the route's masters, so that the router keeps room for
+  them, and to hold the nets that the ECO does not touch.
 * Release 1.0 asks for one `make signoff` from a clean checkout building
   both levels; no such run has been made. Revision A's figures come from
   signoff-4's build (made from an empty folder) with the ECO and later
@@ -166,11 +169,16 @@ stage only when the content of its inputs changes. Runs pin their thread
 count (`THREADS`, 4 by default, and `ROUTE_THREADS` for detailed routing and
 the ECO's route, `THREADS` by default). Runs signoff-4 and signoff-5 were
 made with `THREADS=8 ROUTE_THREADS=12`, and Revision B's ECO in runs eco-b-5
-and eco-b-6 with `THREADS=12`. Revision B's steps rerun on the content of
+to eco-b-7 with `THREADS=12`. Revision B's steps rerun on the content of
 their inputs too; two makes that build Revision B's GDS at once write the
-same file, so run one at a time. Revision B's ECO takes about 36 GB and a full sign-off
-run about 13 GB in its main process, so on a 48 GB machine they run one
-after the other.
+same file, so run one at a time. Each attempt of Revision B's ECO is two
+sessions: the edits and incremental global route with timing views
+(`flow/eco_b.tcl`), then the detailed route without them
+(`flow/eco_b_route.tcl`), which writes its routed database before the
+steps after the route; `ECO_ROUTE_RESUME=1` on that script runs those
+steps again from it. The route takes about 36 GB and a full sign-off run
+about 13 GB in its main process, so on a 48 GB machine they run one after
+the other.
 
 ## Own checks
 
