@@ -549,9 +549,10 @@ source flow/eco_b_vias.tcl
 # eco-b-4 retried inside the same session after the error; that second
 # detailed_route began at 21,431 violations although only one seven-pin net
 # had been added, so each attempt now starts in a session of its own from
-# Revision A's database (flow/make/eco_b.mk). Pins that every attempt of runs
-# eco-b-5 and eco-b-6 named are listed in flow/eco_b_access_pins.txt, which
-# the first attempt reads already.
+# Revision A's database (flow/make/eco_b.mk). Pins listed in
+# flow/eco_b_access_pins.txt are read at the first attempt already; since
+# the route holds every net that the ECO does not touch (run eco-b-8), the
+# list is empty.
 set blocked {}
 if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
     set file [open $::env(ECO_ACCESS_PINS)]
@@ -616,7 +617,7 @@ close $file
 write_report $eco_dir/reports/eco_b.txt
 set report [open $eco_dir/reports/eco_b.txt a]
 puts $report "nets routed again: [dict size $touched]"
-puts $report "of which untouched nets that DRT-1231 named: [llength $blocked] {[join $blocked " "]}"
+puts $report "of which untouched nets named by a pin in the access list: [llength $blocked] {[join $blocked " "]}"
 puts $report "M1 segments and patches on these nets before: $m1_before"
 puts $report "M1-to-M2 vias of Revision A on these nets: [llength [concat {*}[dict values $found]]],\
     on [dict size $found] pins; matching no pin of a touched net: [llength $::access_lost]\

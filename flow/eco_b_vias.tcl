@@ -261,9 +261,116 @@ proc access_lef_rect {rect} {
     return "RECT [join [lmap value $rect {access_um $value}] " "] ;"
 }
 
+# The M2 that each kept via keeps after the route, planned before it and
+# drawn into the route's masters: ::access_plan maps "pin x y" to the far x
+# of the via's M2 along its track, or "" for none.
+#   - A via off the M3 tracks has its stub (access_stub).
+#   - A via on a net that the edit left with its driver alone gets no route,
+#     so it keeps a stub of one pitch (access_lone_stub), or "" where neither
+#     side is clear: it is then dropped.
+#   - Any other via gets a segment for V1's enclosure (access_segment), or ""
+#     where neither side is clear: access_enclose then looks again after the
+#     route.
+# In run eco-b-7 these were found after the route, and 5 vias had no side
+# clear, since the route had taken the room; they stood with M2 under its
+# minimum area. A session that resumes from the routed database reads the
+# plan that the route had (apply 0).
+proc access_plan {path apply} {
+    global block
+    set ::access_plan [dict create]
+    if {!$apply} {
+        if {![file exists $path]} {
+            error "the route's plan $path is missing"
+        }
+        set file [open $path]
+        foreach line [split [string trim [read $file]] \n] {
+            if {[llength $line] != 4} {
+                error "unparsed line of $path: $line"
+            }
+            lassign $line key x y far
+            dict set ::access_plan "$key $x $y" $far
+        }
+        close $file
+        return
+    }
+    # First every kept via's own M2 and stub, then the rest one by one, each
+    # kept clear of the others' (access_planned_clash)
+    unset -nocomplain ::access_net_boxes
+    set ::access_planned {}
+    dict for {key entries} $::access_kept {
+        set net [[$block findITerm $key] getNet]
+        foreach entry $entries {
+            lassign $entry x y via stub
+            lappend ::access_planned [list [$net getName] [access_shift [access_via_box $via M2] $x $y]]
+            if {$stub != $x} {
+                lappend ::access_planned [list [$net getName] [access_stub_rect $x $stub $y]]
+            }
+        }
+    }
+    set file [open $path w]
+    dict for {key entries} $::access_kept {
+        set net [[$block findITerm $key] getNet]
+        set lone [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1}]
+        foreach entry $entries {
+            lassign $entry x y via stub
+            if {$stub != $x} {
+                set far $stub
+            } elseif {$lone} {
+                set far [access_lone_stub $net $x $y $stub]
+            } else {
+                set far [access_segment $net $x $y]
+            }
+            if {$far ne "" && $far != $x} {
+                lappend ::access_planned [list [$net getName] [access_stub_rect $x $far $y]]
+            }
+            dict set ::access_plan "$key $x $y" $far
+            puts $file [list $key $x $y $far]
+        }
+    }
+    close $file
+}
+
+# True where a planned M2 shape of another net overlaps the zone
+proc access_planned_clash {zone name} {
+    if {![info exists ::access_planned]} {
+        return 0
+    }
+    foreach entry $::access_planned {
+        lassign $entry other rect
+        if {$other ne $name && [access_overlap $zone $rect]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# V1 wants more M2 on one side than the via's own 5 nm (the deck's
+# V1.M2.EN.2; run eco-b-7's first sign-off found 46 kept vias with 5 nm on
+# both sides). Revision A's router gave each via a wire along its track or
+# a patch. A kept via gets a 14 nm segment along its track (M2 from 14 nm on
+# one side to 23 nm on the other with the via, 37 nm long, M2's minimum
+# length, as Revision A's patches have), or else an 8 nm one (8 nm of
+# enclosure, where the deck's opening by 2.5 nm on each side removes
+# anything under 5 nm), on a side where no other shape comes within M2's
+# end-to-end spacing along the track or its spacing across it. Returns the
+# segment's far x, or "" where neither side is clear.
+proc access_segment {net x y} {
+    foreach far [list [expr {$x + 14}] [expr {$x - 14}] [expr {$x + 8}] [expr {$x - 8}]] {
+        if {$far > $x} {
+            set zone [list [expr {$x + 14}] [expr {$y - 27}] [expr {$far + 9 + 31}] [expr {$y + 27}]]
+        } else {
+            set zone [list [expr {$far - 9 - 31}] [expr {$y - 27}] [expr {$x - 14}] [expr {$y + 27}]]
+        }
+        if {[llength [access_m2_near $zone $net]] == 0 && ![access_planned_clash $zone [$net getName]]} {
+            return $far
+        }
+    }
+    return ""
+}
+
 # Step 2. Writes the route's masters to LEF, reads them and swaps each
 # instance onto its own. Returns a list of {instance route-master master}.
-proc access_hide {nets found lef_path {apply 1}} {
+proc access_hide {nets found lef_path plan_path {apply 1}} {
     global block
     set dbu [$block getDbUnitsPerMicron]
     if {$dbu != 1000} {
@@ -316,6 +423,7 @@ proc access_hide {nets found lef_path {apply 1}} {
             dict lappend by_inst [[$iterm getInst] getName] [list $mterm [dict get $found $key]]
         }
     }
+    access_plan $plan_path $apply
     set lef [open $lef_path w]
     puts $lef "VERSION 5.8 ;"
     puts $lef "BUSBITCHARS \"\[\]\" ;"
@@ -385,9 +493,13 @@ proc access_hide {nets found lef_path {apply 1}} {
                     lappend obstructions [concat M1 $rect]
                 }
                 if {$::access_unbarred eq "" || [lindex $::access_unbarred end] ne "$name/[$mterm getName]"} {
+                    # Slivers past the ends and along both sides: in run
+                    # eco-b-7, with the end caps alone, a new via on a spare
+                    # BUFx4's output stood 3 nm beside its bar
                     foreach rect $bars {
                         lassign $rect x0 y0 x1 y1
-                        foreach cap [list [list $x0 $y1 $x1 [expr {$y1 + 1}]] [list $x0 [expr {$y0 - 1}] $x1 $y0]] {
+                        foreach cap [list [list $x0 $y1 $x1 [expr {$y1 + 1}]] [list $x0 [expr {$y0 - 1}] $x1 $y0] \
+                            [list [expr {$x0 - 1}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + 1}] $y1]] {
                             set clear 1
                             foreach bar $bars {
                                 if {[access_overlap $cap $bar]} {
@@ -409,8 +521,11 @@ proc access_hide {nets found lef_path {apply 1}} {
                         puts $lef "      LAYER $layer ;"
                         puts $lef "        [access_lef_rect [access_shift [access_via_box $via $layer] $mx $my]]"
                     }
-                    if {$stub != $x} {
-                        lassign [access_to_master $inst $stub $y] sx sy
+                    # The stub or segment of M2 that the via keeps after the
+                    # route is part of the pin, so the router keeps clear of it
+                    set far [dict get $::access_plan "$name/[$mterm getName] $x $y"]
+                    if {$far ne "" && $far != $x} {
+                        lassign [access_to_master $inst $far $y] sx sy
                         puts $lef "      LAYER M2 ;"
                         puts $lef "        [access_lef_rect [access_stub_rect $mx $sx $my]]"
                     }
@@ -545,31 +660,117 @@ proc access_m2_reaches {net rect} {
     return 0
 }
 
-# The M2 shapes of the die inside a rectangle: other nets' wires (double
-# width on a net with a non-default rule), their vias' M2, 50 nm about each
-# patch's point, cell shapes on M2 and the supply rails. Nets are looked for within 5 um of
-# their pins' box.
+# Bins of 10 um for access_m2_near: nets with a wire by their pins' box
+# grown by the margin, instances by their box, and the supply nets' M2
+# boxes. Each is a dict from "column row" to entries; access_index_find
+# gives the entries of the bins that a rectangle touches, each once.
+proc access_index {margin} {
+    global block
+    set ::access_net_boxes [dict create]
+    set ::access_inst_boxes [dict create]
+    set ::access_rail_boxes [dict create]
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        set rect [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        access_index_add ::access_net_boxes $rect [concat [list $net] $rect]
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        access_index_add ::access_inst_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $inst
+    }
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+                    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    access_index_add ::access_rail_boxes $rect $rect
+                }
+            }
+        }
+    }
+}
+
+proc access_index_add {name rect entry} {
+    upvar #0 $name index
+    lassign $rect x0 y0 x1 y1
+    for {set column [expr {$x0 / 10000}]} {$column <= $x1 / 10000} {incr column} {
+        for {set row [expr {$y0 / 10000}]} {$row <= $y1 / 10000} {incr row} {
+            dict lappend index "$column $row" $entry
+        }
+    }
+}
+
+proc access_index_find {name rect} {
+    upvar #0 $name index
+    lassign $rect x0 y0 x1 y1
+    set found [dict create]
+    for {set column [expr {$x0 / 10000}]} {$column <= $x1 / 10000} {incr column} {
+        for {set row [expr {$y0 / 10000}]} {$row <= $y1 / 10000} {incr row} {
+            if {[dict exists $index "$column $row"]} {
+                foreach entry [dict get $index "$column $row"] {
+                    dict set found $entry 1
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# A wire's patches (RECT operations) as offsets {dx0 dy0 dx1 dy1} from their
+# point, in the order the wire stores them. The decoder gives a patch's
+# offsets only through output arguments, which Tcl cannot read, so they come
+# from the wire's stored words (odb's dbWireOpcodes.h: the low five bits name
+# the operation, RECT 14 with three OPERAND 11 words after it).
+proc access_patch_offsets {wire} {
+    set offsets {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 0x1F) == 14} {
+            set offset [list [$wire getData $index]]
+            for {set k 1} {$k <= 3} {incr k} {
+                if {$index + $k >= $length || ([$wire getOpcode [expr {$index + $k}]] & 0x1F) != 11} {
+                    error "wire of [[$wire getNet] getName]: RECT at word $index without its operands"
+                }
+                lappend offset [$wire getData [expr {$index + $k}]]
+            }
+            lappend offsets $offset
+            incr index 3
+        }
+    }
+    return $offsets
+}
+
+# The M2 shapes of the die inside a rectangle: other nets' wires (at the
+# width of a non-default rule where the net has one), their vias' M2, the
+# router's patches, cell shapes on M2 and the supply rails. Nets are looked
+# for within 5 um of their pins' box. Until run eco-b-7 a net with a rule
+# counted at double width on M2, where the clock tree's rule keeps the
+# default width, and a patch as 50 nm about its point: run eco-b-8's plan
+# then found no side clear at 18 kept vias.
 proc access_m2_near {rect skip} {
     global block
     lassign $rect zx0 zy0 zx1 zy1
     set shapes {}
     set margin 5000
+    set m2 [[[ord::get_db] getTech] findLayer M2]
     if {![info exists ::access_net_boxes]} {
-        set ::access_net_boxes {}
-        foreach net [$block getNets] {
-            if {[$net getWire] eq "NULL"} {
-                continue
-            }
-            set box [$net getTermBBox]
-            lappend ::access_net_boxes [list $net [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
+        access_index $margin
     }
-    foreach entry $::access_net_boxes {
+    foreach entry [access_index_find ::access_net_boxes $rect] {
         lassign $entry net bx0 by0 bx1 by1
         if {$net eq $skip || $bx0 > $zx1 || $bx1 < $zx0 || $by0 > $zy1 || $by1 < $zy0} {
             continue
         }
+        set half [expr {[$m2 getWidth] / 2}]
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getLayerRule $m2] ne "NULL"} {
+            set half [expr {[[$rule getLayerRule $m2] getWidth] / 2}]
+        }
+        set patches [access_patch_offsets [$net getWire]]
         set decoder [odb::dbWireDecoder]
         $decoder begin [$net getWire]
         set layer ""
@@ -581,9 +782,6 @@ proc access_m2_near {rect skip} {
             } elseif {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
                 lassign [$decoder getPoint] x y
                 if {$layer eq "M2"} {
-                    # Half the default width, or the width itself on a net
-                    # with a non-default rule (the clock tree's double width)
-                    set half [expr {[$net getNonDefaultRule] eq "NULL" ? 9 : 18}]
                     if {$last eq ""} {
                         set last [list $x $y]
                     }
@@ -607,15 +805,24 @@ proc access_m2_near {rect skip} {
                         }
                     }
                 }
-            } elseif {$code == $::odb::dbWireDecoder_RECT && $layer eq "M2" && $last ne ""} {
-                # The decoder gives a patch's offsets only to C++; 50 nm
-                # about its point holds any patch that the router makes
-                lassign $last px py
-                lappend shapes [list [expr {$px - 50}] [expr {$py - 50}] [expr {$px + 50}] [expr {$py + 50}]]
+            } elseif {$code == $::odb::dbWireDecoder_RECT} {
+                if {$patches eq ""} {
+                    error "wire of [$net getName]: more patches decoded than stored"
+                }
+                set patches [lassign $patches offset]
+                if {$layer eq "M2"} {
+                    if {$last eq ""} {
+                        error "wire of [$net getName]: a patch before any point"
+                    }
+                    lassign $last px py
+                    lassign $offset dx0 dy0 dx1 dy1
+                    lappend shapes [list [expr {$px + min($dx0, $dx1)}] [expr {$py + min($dy0, $dy1)}] \
+                        [expr {$px + max($dx0, $dx1)}] [expr {$py + max($dy0, $dy1)}]]
+                }
             }
         }
     }
-    foreach inst [$block getInsts] {
+    foreach inst [access_index_find ::access_inst_boxes $rect] {
         set box [$inst getBBox]
         if {[$box xMin] > $zx1 || [$box xMax] < $zx0 || [$box yMin] > $zy1 || [$box yMax] < $zy0} {
             continue
@@ -633,15 +840,7 @@ proc access_m2_near {rect skip} {
             }
         }
     }
-    foreach supply {VDD VSS} {
-        foreach swire [[$block findNet $supply] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
-                    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-    }
+    lappend shapes {*}[access_index_find ::access_rail_boxes $rect]
     set near {}
     foreach shape $shapes {
         if {[access_overlap $shape $rect]} {
@@ -672,7 +871,7 @@ proc access_lone_stub {net x y stub} {
         } else {
             set zone [list [expr {$bx0 - 31}] [expr {$by0 - 18}] [expr {$x - 14}] [expr {$by1 + 18}]]
         }
-        if {[llength [access_m2_near $zone $net]] == 0} {
+        if {[llength [access_m2_near $zone $net]] == 0 && ![access_planned_clash $zone [$net getName]]} {
             return $far
         }
     }
@@ -680,13 +879,15 @@ proc access_lone_stub {net x y stub} {
 }
 
 # Step 3. Gives each instance its master back and adds the old VIA12s to the
-# nets' wires. Returns the number of vias added; a via whose M2 enclosure no
-# M2 of its net reaches is an error. On a net that the edit left with its
-# driver alone the via keeps a stub (::access_lone), or goes where neither
-# side is clear (::access_dropped).
+# nets' wires, each with the M2 that access_plan gave it. Returns the number
+# of vias added; a via that no M2 of its net reaches is an error. Counts
+# go to ::access_stubs (off the M3 tracks), ::access_segments (for V1's
+# enclosure), ::access_lone (on nets that the edit left with their driver
+# alone) and ::access_dropped (such vias with neither side clear, not kept).
 proc access_restore {swaps} {
     set found $::access_kept
     set ::access_stubs 0
+    set ::access_segments 0
     set ::access_lone {}
     set ::access_dropped {}
     global block
@@ -709,9 +910,9 @@ proc access_restore {swaps} {
             set lone [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1}]
             foreach entry [dict get $found $key] {
                 lassign $entry x y via stub
+                set far [dict get $::access_plan "$key $x $y"]
                 if {$lone} {
-                    set stub [access_lone_stub $net $x $y $stub]
-                    if {$stub eq ""} {
+                    if {$far eq ""} {
                         lappend ::access_dropped "$key at [access_um $x] [access_um $y]"
                         continue
                     }
@@ -719,8 +920,8 @@ proc access_restore {swaps} {
                     set reached 1
                 } else {
                     set reached [access_m2_reaches $net [access_shift [access_via_box $via M2] $x $y]]
-                    if {$stub != $x && !$reached} {
-                        set reached [access_m2_reaches $net [access_stub_rect $x $stub $y]]
+                    if {$far ne "" && $far != $x && !$reached} {
+                        set reached [access_m2_reaches $net [access_stub_rect $x $far $y]]
                     }
                 }
                 if {!$reached} {
@@ -737,13 +938,17 @@ proc access_restore {swaps} {
                 $encoder addPoint $x $y
                 $encoder addTechVia $via
                 $encoder end
-                if {$stub != $x} {
+                if {$far ne "" && $far != $x} {
                     $encoder append [$net getWire]
                     $encoder newPath $m2 ROUTED
                     $encoder addPoint $x $y
-                    $encoder addPoint $stub $y
+                    $encoder addPoint $far $y
                     $encoder end
-                    incr ::access_stubs
+                    if {$stub != $x} {
+                        incr ::access_stubs
+                    } elseif {!$lone} {
+                        incr ::access_segments
+                    }
                 }
                 incr added
             }
@@ -831,21 +1036,17 @@ proc m1_shapes {nets} {
 }
 
 
-# V1 wants more M2 on one side than the via's own 5 nm (the deck's
-# V1.M2.EN.2; run eco-b-7's first sign-off found 46 kept vias with 5 nm on
-# both sides). Revision A's router gave each via a wire along its track or
-# a patch. A kept via without a stub whose net's M2 does not run on past it
-# on its track gets a 14 nm segment along the track (M2 from 14 nm on one
-# side to 23 nm on the other with the via, as Revision A's patches have),
-# or else an 8 nm one (8 nm of enclosure, where the deck's opening by
-# 2.5 nm on each side removes anything under 5 nm), on a side where no other
-# shape comes within M2's end-to-end spacing along the track or its spacing
-# across it. Returns the number of segments added;
+# After the route, a kept via that access_plan found no side for gets a
+# segment (access_segment) where the route left room, unless its net's M2
+# runs on past it on its track. Returns the number of segments added;
 # ::access_unenclosed lists the vias where neither side is clear.
 proc access_enclose {} {
     global block
     set m2 [[[ord::get_db] getTech] findLayer M2]
     set ::access_unenclosed {}
+    # The routed nets' wires count now
+    unset -nocomplain ::access_net_boxes
+    set ::access_planned {}
     set added 0
     dict for {key entries} $::access_kept {
         set iterm [$block findITerm $key]
@@ -856,9 +1057,10 @@ proc access_enclose {} {
         if {$net eq "NULL"} {
             continue
         }
+        set lone [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1}]
         foreach entry $entries {
             lassign $entry x y via stub
-            if {$stub != $x || [$net getWire] eq "NULL"} {
+            if {$stub != $x || $lone || [dict get $::access_plan "$key $x $y"] ne "" || [$net getWire] eq "NULL"} {
                 continue
             }
             set covered 0
@@ -873,24 +1075,16 @@ proc access_enclose {} {
             if {$covered} {
                 continue
             }
-            set placed 0
-            foreach far [list [expr {$x + 14}] [expr {$x - 14}] [expr {$x + 8}] [expr {$x - 8}]] {
-                if {$far > $x} {
-                    set zone [list [expr {$x + 14}] [expr {$y - 27}] [expr {$far + 9 + 31}] [expr {$y + 27}]]
-                } else {
-                    set zone [list [expr {$far - 9 - 31}] [expr {$y - 27}] [expr {$x - 14}] [expr {$y + 27}]]
-                }
-                if {[llength [access_m2_near $zone $net]] == 0} {
-                    set encoder [odb::dbWireEncoder]
-                    $encoder append [$net getWire]
-                    $encoder newPath $m2 ROUTED
-                    $encoder addPoint $x $y
-                    $encoder addPoint $far $y
-                    $encoder end
-                    incr added
-                    set placed 1
-                    break
-                }
+            set far [access_segment $net $x $y]
+            set placed [expr {$far ne ""}]
+            if {$placed} {
+                set encoder [odb::dbWireEncoder]
+                $encoder append [$net getWire]
+                $encoder newPath $m2 ROUTED
+                $encoder addPoint $x $y
+                $encoder addPoint $far $y
+                $encoder end
+                incr added
             }
             if {!$placed} {
                 lappend ::access_unenclosed "$key at [access_um $x] [access_um $y]"

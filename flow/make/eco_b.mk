@@ -19,7 +19,8 @@ $(ECO_B_STAMPS)/%.sha256: ECO_B_TOOL_VERSION = openroad -version
 $(ECO_B_STAMPS)/synth.sha256: ECO_B_TOOL_VERSION = yosys -V
 $(ECO_B_STAMPS)/eco_points.sha256: $(ECO_B_NETLIST) flow/eco_b_points.py
 $(ECO_B_STAMPS)/eco_b.sha256: $(ECO_B_START) $(ECO_B)/eco_points.tcl flow/eco_b.tcl flow/eco_b_route.tcl \
-    flow/eco_b_vias.tcl flow/eco_b_access_pins.txt $(FLOW_COMMON)
+    flow/eco_b_route.py flow/eco_b_route_finish.tcl flow/eco_b_hold.py flow/eco_b_vias.tcl \
+    flow/eco_b_access_pins.txt $(FLOW_COMMON)
 $(ECO_B_STAMPS)/gds.sha256: $(ECO_B)/final.def flow/gds.py
 $(ECO_B_STAMPS)/extract.sha256: $(ECO_B)/final.odb flow/extract.tcl
 # Machines that run two levels at once share one detailed route at a time
@@ -47,39 +48,43 @@ $(ECO_B)/eco_points.tcl: $(ECO_B_STAMPS)/eco_points.sha256
 	    --liberty-dir $(PLATFORM_DIR)/lib/NLDM --out $@)
 	@cat $(ECO_B_LOGS)/eco_points.log
 
-# The session routes the whole die, which takes about 36 GB at twelve
-# threads, so it waits for the machine's route lock. The incremental route
-# can stop on DRT-1231, a pin left without an access point on a net that the
-# ECO did not touch. Such pins are collected from the log, and the ECO starts
-# again from Revision A's database in a new session with their nets' wires
-# taken off as well, at most three times. The pins that earlier runs named
-# (flow/eco_b_access_pins.txt) are taken off at the first attempt. Each
-# attempt is two sessions: the edits and global route with timing views
+# Each attempt is two sessions: the edits and global route with timing views
 # (flow/eco_b.tcl), then the detailed route without them
-# (flow/eco_b_route.tcl).
+# (flow/eco_b_route.py), with every net that the ECO does not touch held as
+# fixed shapes. The route session waits for the machine's route lock. Should
+# the route stop on DRT-1231, a pin left without an access point on a net
+# that the ECO did not touch (as runs eco-b-4 to eco-b-6 did, when the
+# router could move such nets), the pins are collected from the log, and the
+# ECO starts again from Revision A's database in a new session with their
+# nets' wires taken off as well, at most three times. So is a held net
+# that the router's last markers name (it cannot move a held net), by a pin
+# of it that the route session prints. Pins listed in
+# flow/eco_b_access_pins.txt are taken off at the first attempt.
 ECO_B_ACCESS_PINS = $(ECO_B)/access_pins.txt
+ECO_B_ROUTE = env THREADS=$(THREADS) openroad -python -exit -no_init flow/eco_b_route.py
 ECO_B_ATTEMPTS = 3
 $(ECO_B)/final.odb: $(ECO_B_STAMPS)/eco_b.sha256
 	@mkdir -p $(ECO_B_LOGS) $(ECO_B)/reports
-	@rm -f $(ECO_B_ACCESS_PINS) $@; grep -v '^#' flow/eco_b_access_pins.txt > $(ECO_B_ACCESS_PINS); \
+	@rm -f $(ECO_B_ACCESS_PINS) $@; { grep -v '^#' flow/eco_b_access_pins.txt || true; } > $(ECO_B_ACCESS_PINS); \
 	for attempt in $$(seq 1 $(ECO_B_ATTEMPTS)); do \
 	    log=$(ECO_B_LOGS)/eco_b_$$attempt.log; \
 	    echo "eco_b: attempt $$attempt started"; \
 	    start=$$(date +%s); \
 	    if env ECO_START_DB=$(ECO_B_START) ECO_BUILD_DIR=$(ECO_B) ECO_ACCESS_PINS=$(ECO_B_ACCESS_PINS) \
-	        flock $(ROUTE_LOCK) sh -c '$(OPENROAD) flow/eco_b.tcl && $(OPENROAD) flow/eco_b_route.tcl' \
+	        flock $(ROUTE_LOCK) sh -c '$(OPENROAD) flow/eco_b.tcl && $(ECO_B_ROUTE)' \
 	        > $$log 2>&1; then \
 	        cp $$log $(ECO_B_LOGS)/eco_b.log; \
 	        echo "eco_b: done in $$(( $$(date +%s) - start )) s at attempt $$attempt"; \
 	        exit 0; \
 	    fi; \
-	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	    pins=$$(sed -n -e 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	        -e 's/^eco_b_route: violation at held net .*, pin \(.*\)$$/\1/p' $$log); \
 	    if [ -z "$$pins" ]; then \
 	        tail -n 40 $$log; \
 	        echo "eco_b: failed after $$(( $$(date +%s) - start )) s, see $$log"; \
 	        exit 1; \
 	    fi; \
-	    echo "eco_b: pins without access point: $$pins"; \
+	    echo "eco_b: nets to route again at the next attempt, by pin: $$pins"; \
 	    printf '%s\n' $$pins >> $(ECO_B_ACCESS_PINS); \
 	done; \
 	echo "eco_b: still failing after $(ECO_B_ATTEMPTS) attempts, see $(ECO_B_LOGS)"; \
