@@ -614,13 +614,12 @@ Revision B
 Revision B is a metal-only respin of Revision A's routed database. For the
 top nothing moves: the outline, the pins and their order, the power grid
 and the feed points are those of Revision A. All cells, the placement, the
-clock tree and every layer below M1 are XOR-identical to Revision A, and
-only nets that the change touches are routed again, on M2 to M7. M1 is not
-yet identical: Revision B keeps Revision A's M1-to-M2 vias on the nets it
-routes again, but at four places a via's M1 enclosure, partly outside its
-cell pin, is added or removed (a few square nanometres of M1;
-``doc/release.rst`` gives the figure), so the release does not yet meet the
-specification's metal-only rule on M1. The spare
+clock tree, M1 and every layer below it are XOR-identical to Revision A
+(run eco-b-8), and only nets that the change touches are routed again, on
+M2 to M7; Revision B keeps Revision A's M1-to-M2 vias on those nets in
+place, and its new vias stand inside their pins' M1. Revision B's routing
+still has 48 corner-spacing markers on M2 and M3 (``doc/release.rst``), so
+it is not yet signed off. The spare
 flops that take the new registers keep their clock, scan enable and scan
 input, so the chains keep their order and lengths. The netlist and the
 timing views are written again from Revision B's database with

@@ -8,9 +8,11 @@ respin made by a script on Revision A's routed database. Both are the cell
 repository at one commit. Every file listed below is rebuilt from it by make
 with the installed tools and the ASAP7 platform, and none of them is
 committed. Revision A is signed off with the release bars (run
-signoff-5); Revision B is not: in run eco-b-7 its open items are the M1
-change and seven M2 markers of the routing check, and the figures at the
-end give them.
+signoff-5); Revision B is not: in run eco-b-8 its M1 and every layer below
+are XOR-identical to Revision A, and its open items are the corner spacing
+of its new routes (48 markers of the routing check, 8 of the DRC deck) and
+the frozen check's count of new vias inside their pins, a 'tool:' row; the
+figures at the end give them.
 
 Levels
 ------
@@ -27,7 +29,7 @@ Levels
      - ``build/amaryllis/``
      - ``signoff/amaryllis.toml``
    * - ``amaryllis_b``
-     - ``rtl/`` with ``eco/revision_b.patch`` applied to a copy (``design_b.json``), and ``flow/eco_b.tcl`` then ``flow/eco_b_route.tcl`` run on Revision A's ``final.odb``
+     - ``rtl/`` with ``eco/revision_b.patch`` applied to a copy (``design_b.json``), and ``flow/eco_b.tcl`` then ``flow/eco_b_route.py`` run on Revision A's ``final.odb``
      - ``build/amaryllis_b/``
      - ``signoff/amaryllis_b.toml``
 
@@ -130,9 +132,8 @@ taken at. Run signoff-5 is signoff-4's build of the frozen RTL (made by
 make from an empty build folder at commit 5412dc4) through detailed
 routing, with the timing ECO, the final stage and the GDS made again at
 commit be3f85f, then ``signoff run --release`` and the own checks. Run
-eco-b-7 is Revision B's ECO on signoff-5's final database, routed at
-commit 6e2b901 with the steps after the route at commit 8e7cd0c, with B's
-RTL at commit c102b9e. Figures that rest on the SRAMs' typical-only models or on their
+eco-b-8 is Revision B's ECO on signoff-5's final database, made by make at
+commit d5f25b3, with B's RTL at commit c102b9e. Figures that rest on the SRAMs' typical-only models or on their
 estimated 3 mW are estimates.
 
 .. list-table::
@@ -220,29 +221,29 @@ estimated 3 mW are estimates.
      - bc62e30
    * - Revision B, at most 30 spare gates for each change
      - 17 gates and 31 flops for the tie-break, 11 gates and 3 flops for the clamp flag
-     - eco-b-7
-     - 8e7cd0c
+     - eco-b-8
+     - d5f25b3
    * - Revision B, routed by the ECO script alone
-     - 134 nets routed again on M2 to M7, 0 violations at the first attempt, 790 of Revision A's 792 M1-to-M2 vias on them kept in place
-     - eco-b-7
-     - 8e7cd0c
+     - 134 nets routed again on M2 to M7 with every other net held, 0 router violations at the third attempt, all 795 of Revision A's M1-to-M2 vias on them kept in place
+     - eco-b-8
+     - d5f25b3
    * - Revision B, setup at SS
-     - +8.6 ps in the flow's extracted view and met in sign-off's timing: clamp flag +15.4 ps, tie key +8.6 ps; no slew, capacitance or fanout miss
-     - eco-b-7
-     - 8e7cd0c
+     - +7.9 ps in the flow's extracted view and met in sign-off's timing: clamp flag +14.6 ps, tie key +7.9 ps; no slew, capacitance or fanout miss
+     - eco-b-8
+     - d5f25b3
    * - Revision B, equivalent to its RTL
      - equivalence with B's resynthesised RTL and sign-off's rtl check against B's RTL both passed
-     - eco-b-7
-     - 8e7cd0c
+     - eco-b-8
+     - d5f25b3
    * - Revision B, cells, placement, tree and layers below V1 unchanged
-     - frozen check 8 of 9: placement, clock tree, pins, base layers and outline pass; 35 M1 changes at new M1-to-M2 vias (listed); the own GDS comparison finds M1 changed by 5 XOR shapes (0.0007 um2) at 4 places and every layer below M1 equal (listed)
-     - eco-b-7
-     - 8e7cd0c
+     - the own GDS comparison finds M1 and every layer below it XOR-identical; frozen check 8 of 9: placement, clock tree, pins, base layers and outline pass, and 28 M1 changes, each a new M1-to-M2 via inside its pin's M1 (listed as a 'tool:' row, the GDS comparison standing in)
+     - eco-b-8
+     - d5f25b3
    * - Revision B, signed off with Revision A's limits
-     - SIGNOFF OPEN, not signed off: 27 checks passed (DRC, LVS, equivalence, rtl, gate simulation, bench, coverage, mutants, slack, electrical, clocks, power, drop and the rest); open the frozen M1 item above and the routing check's 7 M2 markers (5 minimum area at kept vias, 2 corner spacing), both listed
-     - eco-b-7
-     - 8e7cd0c
+     - SIGNOFF FAIL, not signed off: 26 checks passed (LVS, equivalence, rtl, gate simulation, bench, coverage, mutants, slack, electrical, clocks, power, drop and the rest); open the frozen M1 item above and the routing check's 48 corner-spacing markers on M2 and M3 (listed); DRC failed on 8 corner-to-corner markers at the same places, listed since
+     - eco-b-8
+     - d5f25b3
    * - hand-off views of Revision B and their pin check
      - written by ``make views VIEWS_LEVEL=amaryllis_b``; LEF and the three Liberty models name the netlist's 32 ports with their directions and widths
-     - eco-b-7
-     - 8e7cd0c
+     - eco-b-8
+     - d5f25b3

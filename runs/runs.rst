@@ -323,6 +323,16 @@ macros excluded.
      - 0 (first attempt)
      - 
      - ``eco_b_7.rst``
+   * - eco-b-8
+     - d5f25b3 (signoff-5's final database)
+     - Revision B's ECO with every other net held and each kept via's M2 planned before the route, its GDS, timing and sign-off
+     - +7.9
+     - 0
+     - +4.5
+     - 0
+     - 0 (third attempt)
+     - 
+     - ``eco_b_8.rst``
 
 Added cells of the routed runs
 ------------------------------

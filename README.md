@@ -33,7 +33,7 @@ from an empty build folder at commit 5412dc4 through detailed routing, with
 the timing ECO, the final stage and the GDS made again from commit be3f85f,
 whose ECO splits the clock leaves over the slew limit; then a full
 sign-off run with the release bars and the own checks. Revision B's figures
-come from run eco-b-7 (`runs/eco_b_7.rst`), B's ECO on signoff-5's final
+come from run eco-b-8 (`runs/eco_b_8.rst`), B's ECO on signoff-5's final
 database. The level is flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
@@ -59,8 +59,9 @@ database. The level is flat, so sign-off's timing is the flat timing.
 | SLVT share | at most 25% of cells | 7.51% | signoff-5, own check |
 | mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-4 |
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-4 |
-| Revision B, setup at SS | slack at least 0 | +8.6 ps (clamp flag +15.4 ps, tie key +8.6 ps), flow's extracted view | eco-b-7 |
-| Revision B, M1 and every layer below V1 unchanged | XOR finds nothing | **M1: 5 XOR shapes, 0.0007 um2** at 4 places (eco-b-6: 181, 0.033 um2); every layer below M1 equal | eco-b-7, own check |
+| Revision B, setup at SS | slack at least 0 | +7.9 ps (clamp flag +14.6 ps, tie key +7.9 ps), flow's extracted view | eco-b-8 |
+| Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and every layer below it equal (eco-b-7: 5 XOR shapes on M1, eco-b-6: 181) | eco-b-8, own check |
+| Revision B, routing and DRC | clean | **48 corner-spacing markers** (15 on M2, 33 on M3); **DRC: 8 corner-to-corner markers** in the deck's 74 windows (eco-b-7: 7 routing markers, DRC clean) | eco-b-8, sign-off |
 
 Misses are in bold. Paths through the macros rest on their typical-only
 timing views and are estimates. The tree's figures are read with the
@@ -71,8 +72,7 @@ timing view's 5% late derate.
 Release 1.0 (`doc/release.rst`) is both levels signed off, with their
 views and notes. At this commit Revision A is signed off with the release
 bars and Revision B is open, so 1.0 is not yet complete. The figures below
-come from runs signoff-5 (commit be3f85f) and eco-b-7 (route from commit
-6e2b901, the steps after it from commit 8e7cd0c).
+come from runs signoff-5 (commit be3f85f) and eco-b-8 (commit d5f25b3).
 
 Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose runs pass on
@@ -96,18 +96,23 @@ and 58.0 ps of flop skew at SS, from 364.4 and 73.5). Its hand-off views
 (`make views`) are written and their pin check passes.
 
 Revision B (`amaryllis_b`) is routed by its ECO alone (`make eco-b`, run
-eco-b-7): 62 spare cells rewired on signoff-5's final database, 134 nets
-routed clean on M2 to M7 at the first attempt. The route now keeps
-Revision A's M1-to-M2 vias in place on the nets it routes again: each
+eco-b-8): 62 spare cells rewired on signoff-5's final database, 134 nets
+routed on M2 to M7, clean at the third attempt. The route keeps every one
+of Revision A's 795 M1-to-M2 vias on the nets it routes again: each
 instance on them gets a master of its own for the route whose pin is the
-old via's cut and M2, and after the route the cells' own masters and the
-old vias come back (`flow/eco_b_vias.tcl`, `flow/eco_b_route.tcl`). That
-took the M1 change from 181 XOR shapes in eco-b-6 to 5. Setup at SS is
-+8.6 ps in the flow's view (clamp flag +15.4 ps), hold +4.5 ps at FF. Its
-sign-off with `--record` passes DRC, LVS, equivalence, rtl, gate
-simulation, bench, coverage, mutants, slack, clocks, power and drop, and
-ends SIGNOFF OPEN with the frozen M1 item and 7 M2 markers of the
-routing check open, both listed (below). B's views were written again from this database
+old via's cut and M2, with the stub or M2 segment that the via keeps
+planned into it, and after the route the cells' own masters and the old
+vias come back (`flow/eco_b_vias.tcl`). Every other net is held as fixed
+shapes during the route (`flow/eco_b_hold.py`, `flow/eco_b_route.py`), so
+the router cannot move it. The own GDS comparison finds M1 and every layer
+below it XOR-identical to Revision A (eco-b-7: 5 XOR shapes on M1). Setup
+at SS is +7.9 ps in the flow's view (clamp flag +14.6 ps), hold +4.5 ps at
+FF. Its sign-off with `--record` ended SIGNOFF FAIL: 26 checks passed
+(LVS, equivalence, rtl, gate simulation, bench, coverage, mutants, slack,
+electrical, clocks, power, drop and the rest), frozen and routing were
+open on their listed rows, and DRC failed on 8 corner-to-corner markers at
+places of the routing check's corner-spacing markers, which were not yet
+listed and now are. B's views were written again from this database
 (`make views VIEWS_LEVEL=amaryllis_b`), and their pin check passes.
 
 The RTL's assertions were compiled out of every sign-off bench run, which
@@ -118,20 +123,23 @@ run of A and B with them on (all pass, none fires), and CI runs both.
 Open (the rows of `signoff/pending`, under `amaryllis_b:frozen`,
 `amaryllis_b:routing` and the own key `gds_layers`):
 
-* M1 of Revision B is not identical to Revision A's. In run eco-b-7 the
-  own GDS comparison (`gds_layers`) finds M1 changed by 5 XOR shapes
-  (0.0007 um2) at 4 places (eco-b-6: 181, 0.033 um2): a new via on a spare
-  buffer's output 3 nm off its pin bar, one old via dropped on a net that
-  the edit left with its driver alone, and vias of two nets that the ECO
-  does not touch but the router moved. Every layer below M1 is equal.
-  Sign-off's frozen check counts 35 M1 changes, each a new via where
-  Revision A had none on that net, most of them inside their pins' M1.
-* Revision B's routing check finds 7 M2 markers in run eco-b-7: minimum
-  area at 5 kept vias that got no M2 segment (no side was clear for it
-  after the route), and 2 corner-spacing markers whose cause is not yet
-  found. The fix planned for both M1 and these is to put the stubs and
-  segments into the route's masters, so that the router keeps room for
-  them, and to hold the nets that the ECO does not touch.
+* Sign-off's frozen check counts 28 M1 changes in Revision B, each a new
+  M1-to-M2 via on a pin that had no via in Revision A (mostly spare cells'
+  outputs), which a metal-only change cannot reach without one. Each lies
+  inside one rectangle of its pin, and the own GDS comparison finds M1
+  unchanged, which is what the specification asks (Requirements, Revision
+  B: every layer below V1 XOR-identical). The check counts a via as an M1
+  change even where its M1 lies inside the pin, so its row in
+  `signoff/pending` is a 'tool:' row, and the own check `gds_layers`
+  (`make own-gds_layers`, seen to fail on a copy with one M1 box added)
+  stands in for it.
+* Revision B's routing check finds 48 corner-spacing markers in run
+  eco-b-8 (15 on M2, 33 on M3), each between a net that B routes again and
+  a neighbour, mostly one that the route held, and the DRC deck finds 8
+  corner-to-corner markers at the same places (M2.S.6, M3.S.6, V1.S.3).
+  The router does not keep corner spacing to a held net's shapes: it
+  counted 0 violations, and its own checker, run afterwards on the same
+  nets, finds them.
 * Release 1.0 asks for one `make signoff` from a clean checkout building
   both levels; no such run has been made. Revision A's figures come from
   signoff-4's build (made from an empty folder) with the ECO and later
@@ -169,16 +177,17 @@ stage only when the content of its inputs changes. Runs pin their thread
 count (`THREADS`, 4 by default, and `ROUTE_THREADS` for detailed routing and
 the ECO's route, `THREADS` by default). Runs signoff-4 and signoff-5 were
 made with `THREADS=8 ROUTE_THREADS=12`, and Revision B's ECO in runs eco-b-5
-to eco-b-7 with `THREADS=12`. Revision B's steps rerun on the content of
+to eco-b-8 with `THREADS=12`. Revision B's steps rerun on the content of
 their inputs too; two makes that build Revision B's GDS at once write the
 same file, so run one at a time. Each attempt of Revision B's ECO is two
 sessions: the edits and incremental global route with timing views
-(`flow/eco_b.tcl`), then the detailed route without them
-(`flow/eco_b_route.tcl`), which writes its routed database before the
-steps after the route; `ECO_ROUTE_RESUME=1` on that script runs those
-steps again from it. The route takes about 36 GB and a full sign-off run
-about 13 GB in its main process, so on a 48 GB machine they run one after
-the other.
+(`flow/eco_b.tcl`), then the detailed route without them, a Python session
+of OpenROAD (`flow/eco_b_route.py`, which runs `flow/eco_b_route.tcl`
+before the route and `flow/eco_b_route_finish.tcl` after it) that writes
+its routed database before the steps after the route;
+`ECO_ROUTE_RESUME=1` on that script runs those steps again from it. An
+attempt takes about 20 minutes and the route session about 14 GB; a full
+sign-off run takes about 13 GB in its main process.
 
 ## Own checks
 
