@@ -194,6 +194,11 @@ figures, to ``runs/signoff.csv``: setup slack 7.9 ps, hold 4.5 ps).
      - pass
      - pass
 
+The DRC markers were then listed in ``signoff/pending`` too, and a run
+with ``--only frozen,routing,drc`` on the same database ended ``SIGNOFF
+PARTIAL`` with all three open on their rows and no row left without a
+failure under it.
+
 The 28 M1 changes of the frozen check are the 28 new vias on the pins that
 had no via in Revision A. Each lies inside one rectangle of its pin (the
 ECO's own count), and the GDS comparison finds M1 unchanged. The check
