@@ -4,19 +4,21 @@ The detailed router moves the wires of nets next to the ones it routes,
 although nothing about them changed (run eco-b-7 moved the vias of two such
 nets beside the clamp flag's spares, and so changed M1). Marking their wires
 FIXED does not stop it. So, for the route, each such net becomes a special
-net: its wire is detached from it whole, and its shapes (segments, vias and
-the router's patches) stand as special wires, which the router treats as
-fixed shapes of that net and never reroutes. A net with a non-default rule
-(the clock tree's double spacing on M4 and up) also gets obstructions that
-keep other nets at the rule's spacing, which a special net does not carry.
-Its route guides are taken off too, since the router reads every net's
-guides and stops (DRT-0218) on guides that reach no pin it routes, and its
-cells' pins are disconnected from it for the route: where they stayed on a
-special net, the router crashed as it wrote the pins' access points back.
-Its ports stay connected (without them the router crashed as it read them).
-After the route, release() takes the special wires and obstructions away,
-attaches each net's own wire and guides again and checks that every held
-wire reads word for word as before.
+net without wires: its wire is detached from it whole, and its shapes
+(segments, the boxes of its vias and the router's patches) stand as
+obstructions, which the router keeps clear of and never moves. In run
+eco-b-8 the shapes stood as the special net's wires instead, and the router
+kept no corner spacing to them (48 corner-spacing markers at sign-off); to
+obstructions it keeps it. A net with a non-default rule (the clock tree's
+double spacing on M4 and up) also gets obstructions grown by the rule's
+extra spacing. Its route guides are taken off too, since the router reads
+every net's guides and stops (DRT-0218) on guides that reach no pin it
+routes, and its cells' pins are disconnected from it for the route: where
+they stayed on a special net, the router crashed as it wrote the pins'
+access points back. Its ports stay connected (without them the router
+crashed as it read them). After the route, release() takes the
+obstructions away, attaches each net's own wire and guides again and checks
+that every held wire reads word for word as before.
 """
 
 import hashlib
@@ -173,11 +175,14 @@ def hold(block, routed_names):
         digest = wire_digest(wire)
         segments, vias = wire_shapes(wire)
         patches = patch_rects(wire)
-        swire = odb.dbSWire_create(net, "ROUTED")
+        # The shapes stand as obstructions: with them as the special net's
+        # wires (run eco-b-8) the router kept no corner spacing to them
         for layer, x0, y0, x1, y1 in segments + patches:
-            odb.dbSBox_create(swire, layer, x0, y0, x1, y1, "NONE")
+            held.obstructions.append(odb.dbObstruction_create(block, layer, x0, y0, x1, y1))
         for via, x, y, boxes in vias:
-            odb.dbSBox_create(swire, via, x, y, "NONE")
+            for layer, x0, y0, x1, y1 in boxes:
+                held.obstructions.append(odb.dbObstruction_create(block, layer, x0, y0, x1, y1))
+        swire = None
         rule = net.getNonDefaultRule()
         if rule is not None:
             shapes = list(segments) + list(patches)
@@ -215,7 +220,6 @@ def release(held):
     for net, wire, swire, digest, guides, iterms in held.nets:
         if net.getWire() is not None:
             raise RuntimeError(f"held net {net.getName()} was given a wire by the route")
-        odb.dbSWire_destroy(swire)
         net.clearSpecial()
         for iterm in iterms:
             if iterm.getNet() is not None:

@@ -66,7 +66,7 @@ puts $report "kept vias given an M2 segment for V1's enclosure: $::access_segmen
     $enclosed after it; no side clear: [llength $::access_unenclosed] {[join $::access_unenclosed ", "]}"
 puts $report "M1-to-M2 vias neither kept nor inside one pin rectangle: [llength $outside] {[join $outside ", "]}"
 puts $report "M1 segments and patches on these nets: $m1_before before, $m1_after after"
-puts $report "nets held as fixed shapes during the route: $held_nets ($held_shapes shapes, $held_obstructions obstructions for non-default spacing)"
+puts $report "nets held as fixed shapes during the route: $held_nets ($held_shapes shapes, standing as $held_obstructions obstructions with those for the clock tree's spacing)"
 puts $report "violations after the incremental route: $violations"
 puts $report "incremental route, s: [expr {$routed - $hidden}]"
 puts $report ""

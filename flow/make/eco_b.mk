@@ -58,7 +58,9 @@ $(ECO_B)/eco_points.tcl: $(ECO_B_STAMPS)/eco_points.sha256
 # ECO starts again from Revision A's database in a new session with their
 # nets' wires taken off as well, at most three times. So is a held net
 # that the router's last markers name (it cannot move a held net), by a pin
-# of it that the route session prints. Pins listed in
+# of it that the route session prints; since the held shapes are
+# obstructions (run eco-b-9), markers name them by no net, and an attempt
+# with violations against them fails. Pins listed in
 # flow/eco_b_access_pins.txt are taken off at the first attempt.
 ECO_B_ACCESS_PINS = $(ECO_B)/access_pins.txt
 ECO_B_ROUTE = env THREADS=$(THREADS) openroad -python -exit -no_init flow/eco_b_route.py

@@ -34,7 +34,9 @@ the timing ECO, the final stage and the GDS made again from commit be3f85f,
 whose ECO splits the clock leaves over the slew limit; then a full
 sign-off run with the release bars and the own checks. Revision B's figures
 come from run eco-b-8 (`runs/eco_b_8.rst`), B's ECO on signoff-5's final
-database. The level is flat, so sign-off's timing is the flat timing.
+database, and for routing, DRC, the frozen check, timing and the GDS
+comparison from run eco-b-9 (`runs/eco_b_9.rst`), the same ECO with the
+held nets' shapes as obstructions, which the flow now makes. The level is flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -59,9 +61,9 @@ database. The level is flat, so sign-off's timing is the flat timing.
 | SLVT share | at most 25% of cells | 7.51% | signoff-5, own check |
 | mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-4 |
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-4 |
-| Revision B, setup at SS | slack at least 0 | +7.9 ps (clamp flag +14.6 ps, tie key +7.9 ps), flow's extracted view | eco-b-8 |
-| Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and every layer below it equal (eco-b-7: 5 XOR shapes on M1, eco-b-6: 181) | eco-b-8, own check |
-| Revision B, routing and DRC | clean | **48 corner-spacing markers** (15 on M2, 33 on M3); **DRC: 8 corner-to-corner markers** in the deck's 74 windows (eco-b-7: 7 routing markers, DRC clean) | eco-b-8, sign-off |
+| Revision B, setup at SS | slack at least 0 | +8.0 ps (clamp flag +14.8 ps, tie key +8.0 ps), flow's extracted view | eco-b-9 |
+| Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and every layer below it equal (eco-b-7: 5 XOR shapes on M1, eco-b-6: 181) | eco-b-8 and eco-b-9, own check |
+| Revision B, routing and DRC | clean | **11 corner-spacing markers on M2; DRC: 3 corner-to-corner markers** in the deck's 74 windows (eco-b-8: 48 and 8; eco-b-7: 7 and none) | eco-b-9, sign-off's routing and drc checks |
 
 Misses are in bold. Paths through the macros rest on their typical-only
 timing views and are estimates. The tree's figures are read with the
@@ -72,7 +74,8 @@ timing view's 5% late derate.
 Release 1.0 (`doc/release.rst`) is both levels signed off, with their
 views and notes. At this commit Revision A is signed off with the release
 bars and Revision B is open, so 1.0 is not yet complete. The figures below
-come from runs signoff-5 (commit be3f85f) and eco-b-8 (commit d5f25b3).
+come from runs signoff-5 (commit be3f85f), eco-b-8 (commit d5f25b3) and
+eco-b-9 (the commit that adds its record).
 
 Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose runs pass on
@@ -107,7 +110,11 @@ shapes during the route (`flow/eco_b_hold.py`, `flow/eco_b_route.py`), so
 the router cannot move it. The own GDS comparison finds M1 and every layer
 below it XOR-identical to Revision A (eco-b-7: 5 XOR shapes on M1). Setup
 at SS is +7.9 ps in the flow's view (clamp flag +14.6 ps), hold +4.5 ps at
-FF. Its sign-off with `--record` ended SIGNOFF FAIL: 26 checks passed
+FF. Run eco-b-9 holds the other nets as obstructions instead of special
+wires, since the router kept no corner spacing to the latter: clean at the
+first attempt, M1 still XOR-identical, setup +8.0 ps, and the routing and
+drc checks down from 48 and 8 corner markers to 11 and 3. Eco-b-8's
+sign-off with `--record` ended SIGNOFF FAIL: 26 checks passed
 (LVS, equivalence, rtl, gate simulation, bench, coverage, mutants, slack,
 electrical, clocks, power, drop and the rest), frozen and routing were
 open on their listed rows, and DRC failed on 8 corner-to-corner markers at
@@ -133,13 +140,14 @@ Open (the rows of `signoff/pending`, under `amaryllis_b:frozen`,
   `signoff/pending` is a 'tool:' row, and the own check `gds_layers`
   (`make own-gds_layers`, seen to fail on a copy with one M1 box added)
   stands in for it.
-* Revision B's routing check finds 48 corner-spacing markers in run
-  eco-b-8 (15 on M2, 33 on M3), each between a net that B routes again and
-  a neighbour, mostly one that the route held, and the DRC deck finds 8
-  corner-to-corner markers at the same places (M2.S.6, M3.S.6, V1.S.3).
-  The router does not keep corner spacing to a held net's shapes: it
-  counted 0 violations, and its own checker, run afterwards on the same
-  nets, finds them.
+* Revision B's routing check finds 11 corner-spacing markers on M2 in
+  run eco-b-9, and the DRC deck 3 corner-to-corner markers at the same
+  places (M2.S.6, V1.S.3). Run eco-b-8 held the other nets as special
+  wires, to which the router keeps no corner spacing (48 and 8 markers);
+  eco-b-9 holds them as obstructions. Only the frozen, routing and drc
+  checks ran on eco-b-9's database: its full sign-off run, its record and
+  its views have not been made (they are eco-b-8's, whose full run passed
+  every other check).
 * Release 1.0 asks for one `make signoff` from a clean checkout building
   both levels; no such run has been made. Revision A's figures come from
   signoff-4's build (made from an empty folder) with the ECO and later
