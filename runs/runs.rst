@@ -334,7 +334,7 @@ macros excluded.
      - 
      - ``eco_b_8.rst``
    * - eco-b-9
-     - held shapes as obstructions, on d5f25b3 (signoff-5's final database)
+     - a0c2bcf (signoff-5's final database)
      - Revision B's ECO with the held nets' shapes as obstructions, its GDS comparison, timing and sign-off's frozen, routing and drc checks
      - +8.0
      - 0

@@ -75,7 +75,7 @@ Release 1.0 (`doc/release.rst`) is both levels signed off, with their
 views and notes. At this commit Revision A is signed off with the release
 bars and Revision B is open, so 1.0 is not yet complete. The figures below
 come from runs signoff-5 (commit be3f85f), eco-b-8 (commit d5f25b3) and
-eco-b-9 (the commit that adds its record).
+eco-b-9 (commit a0c2bcf).
 
 Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose runs pass on
