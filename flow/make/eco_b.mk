@@ -63,7 +63,10 @@ $(ECO_B)/eco_points.tcl: $(ECO_B_STAMPS)/eco_points.sha256
 # with violations against them fails. Pins listed in
 # flow/eco_b_access_pins.txt are taken off at the first attempt.
 ECO_B_ACCESS_PINS = $(ECO_B)/access_pins.txt
-ECO_B_ROUTE = env THREADS=$(THREADS) openroad -python -exit -no_init flow/eco_b_route.py
+# Both sessions of an attempt run at the detailed route's thread count, so
+# that make signoff THREADS=8 ROUTE_THREADS=12 repeats a make THREADS=12 eco-b
+ECO_B_THREADS ?= $(ROUTE_THREADS)
+ECO_B_ROUTE = env THREADS=$(ECO_B_THREADS) openroad -python -exit -no_init flow/eco_b_route.py
 ECO_B_ATTEMPTS = 3
 $(ECO_B)/final.odb: $(ECO_B_STAMPS)/eco_b.sha256
 	@mkdir -p $(ECO_B_LOGS) $(ECO_B)/reports
@@ -73,7 +76,7 @@ $(ECO_B)/final.odb: $(ECO_B_STAMPS)/eco_b.sha256
 	    echo "eco_b: attempt $$attempt started"; \
 	    start=$$(date +%s); \
 	    if env ECO_START_DB=$(ECO_B_START) ECO_BUILD_DIR=$(ECO_B) ECO_ACCESS_PINS=$(ECO_B_ACCESS_PINS) \
-	        flock $(ROUTE_LOCK) sh -c '$(OPENROAD) flow/eco_b.tcl && $(ECO_B_ROUTE)' \
+	        flock $(ROUTE_LOCK) sh -c 'openroad -exit -no_init -threads $(ECO_B_THREADS) flow/eco_b.tcl && $(ECO_B_ROUTE)' \
 	        > $$log 2>&1; then \
 	        cp $$log $(ECO_B_LOGS)/eco_b.log; \
 	        echo "eco_b: done in $$(( $$(date +%s) - start )) s at attempt $$attempt"; \

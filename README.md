@@ -185,7 +185,9 @@ stage only when the content of its inputs changes. Runs pin their thread
 count (`THREADS`, 4 by default, and `ROUTE_THREADS` for detailed routing and
 the ECO's route, `THREADS` by default). Runs signoff-4 and signoff-5 were
 made with `THREADS=8 ROUTE_THREADS=12`, and Revision B's ECO in runs eco-b-5
-to eco-b-8 with `THREADS=12`. Revision B's steps rerun on the content of
+to eco-b-9 with `THREADS=12`. Both sessions of each attempt of Revision B's
+ECO run at `ECO_B_THREADS` (`ROUTE_THREADS` by default), so that
+`make signoff THREADS=8 ROUTE_THREADS=12` repeats both levels' runs. Revision B's steps rerun on the content of
 their inputs too; two makes that build Revision B's GDS at once write the
 same file, so run one at a time. Each attempt of Revision B's ECO is two
 sessions: the edits and incremental global route with timing views
