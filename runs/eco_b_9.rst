@@ -47,12 +47,8 @@ XOR-identical to Revision A's.
 Sign-off
 --------
 
-Only ``signoff run signoff/amaryllis_b.toml --only frozen,routing,drc``
-ran on this database (eco-b-8's pending rows; about 870 s); the full
-sign-off run, the record and B's views were not made again, so
-``runs/signoff.csv`` and ``build/amaryllis_b/views`` still hold eco-b-8's.
-Eco-b-8's full run passed every other check on a database that differs
-from this one only in the routes of the 134 rerouted nets.
+``signoff run signoff/amaryllis_b.toml --only frozen,routing,drc`` ran
+first on this database (eco-b-8's pending rows; about 870 s):
 
 .. list-table::
    :header-rows: 1
@@ -70,14 +66,34 @@ from this one only in the routes of the 134 rerouted nets.
      - M2.S.6 2, M3.S.6 5, V1.S.3 1
      - **M2.S.6 2, V1.S.3 1**, at the same places as before
 
-The run ended ``SIGNOFF FAIL`` only because the rows of eco-b-8 for M3 had
-nothing left under them; they are removed, and the rows for M2 and V1 now
-give eco-b-9's figures.
+That run ended ``SIGNOFF FAIL`` only because the rows of eco-b-8 for M3 had
+nothing left under them; they are removed, and the rows for M2 and V1 give
+eco-b-9's figures.
+
+The 'tool:' row was tried again with the installed sign-off (1.6d) in a run
+of the frozen check alone: it still counts the same 28 new vias inside
+their pins as M1 changes, so the row stays.
+
+Then ``signoff run signoff/amaryllis_b.toml -j 6 --record`` ran in full on
+the same database (about 30 minutes, beside the first stages of the
+release build). It ended ``SIGNOFF OPEN amaryllis_b``: 26 checks passed
+(equivalence with B's resynthesised RTL, rtl, LVS, slack in both modes at
+every corner, clocks, ir, power, gate simulation, bench, coverage,
+mutants and the rest), open only on the three listed items (frozen
+layer/M1, routing's 11 corner-spacing markers, drc's M2.S.6 and V1.S.3),
+not applicable: antenna, rebuilt, levels, faults, record. The record
+wrote B's rows of ``runs/signoff.csv``: setup slack +7.98 ps, hold slack
++4.47 ps, 540,180 um of wire, 226.5 mW (eco-b-8: +7.87 ps, +4.47 ps,
+540,174 um).
+
+``make views VIEWS_LEVEL=amaryllis_b`` then wrote B's views from this
+database (GDS, LEF, the timing models at SS, TT and FF, each corner in a
+session of its own, the netlist, SPEF, both modes' SDC and the DEF), and
+``view_pins`` passes on them.
 
 What is left
 ------------
 
 Eleven corner-spacing markers on M2 (two of them the rerouted
 ``back_lambda[5]``/``[6]`` nets against each other, as in eco-b-7) and
-three corner-to-corner markers of the deck; a full sign-off run and B's
-views on this database.
+three corner-to-corner markers of the deck, all listed.

@@ -19,11 +19,11 @@ amaryllis_b,core_area_um2,33974.4
 amaryllis_b,die_area_um2,35618.1
 amaryllis_b,excepted_endpoints,160
 amaryllis_b,exceptions,18
-amaryllis_b,hold_slack_ns,0.004468
+amaryllis_b,hold_slack_ns,0.004469
 amaryllis_b,max_delays_ns,0.84175
 amaryllis_b,period_ns,0.84175
 amaryllis_b,power_mw,226.498
-amaryllis_b,setup_slack_ns,0.007871
+amaryllis_b,setup_slack_ns,0.007983
 amaryllis_b,synth_cells,79573
 amaryllis_b,timed_endpoints,47368
-amaryllis_b,wire_length_um,540174
+amaryllis_b,wire_length_um,540180

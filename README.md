@@ -33,10 +33,8 @@ from an empty build folder at commit 5412dc4 through detailed routing, with
 the timing ECO, the final stage and the GDS made again from commit be3f85f,
 whose ECO splits the clock leaves over the slew limit; then a full
 sign-off run with the release bars and the own checks. Revision B's figures
-come from run eco-b-8 (`runs/eco_b_8.rst`), B's ECO on signoff-5's final
-database, and for routing, DRC, the frozen check, timing and the GDS
-comparison from run eco-b-9 (`runs/eco_b_9.rst`), the same ECO with the
-held nets' shapes as obstructions, which the flow now makes. The level is flat, so sign-off's timing is the flat timing.
+come from run eco-b-9 (`runs/eco_b_9.rst`), B's ECO on signoff-5's final
+database with the held nets' shapes as obstructions. The level is flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -144,10 +142,10 @@ Open (the rows of `signoff/pending`, under `amaryllis_b:frozen`,
   run eco-b-9, and the DRC deck 3 corner-to-corner markers at the same
   places (M2.S.6, V1.S.3). Run eco-b-8 held the other nets as special
   wires, to which the router keeps no corner spacing (48 and 8 markers);
-  eco-b-9 holds them as obstructions. Only the frozen, routing and drc
-  checks ran on eco-b-9's database: its full sign-off run, its record and
-  its views have not been made (they are eco-b-8's, whose full run passed
-  every other check).
+  eco-b-9 holds them as obstructions. Eco-b-9's full sign-off run with
+  `--record` ended SIGNOFF OPEN amaryllis_b: 26 checks passed, open only
+  on these listed rows; B's views were written from its database and
+  their pin check passes.
 * Release 1.0 asks for one `make signoff` from a clean checkout building
   both levels; no such run has been made. Revision A's figures come from
   signoff-4's build (made from an empty folder) with the ECO and later
