@@ -263,4 +263,4 @@ of the routed design, and from Revision B's late changes.
      - Revision B must leave cells, placement, the clock tree and every layer below V1 as in Revision A.
      - high
      - B is a script on A's final database that rewires spare cells only and routes on M2 to M7. Sign-off's frozen table and an own XOR of the two GDS files below V1 judge it.
-     - ``make own-gds_layers`` and its negative test (one box on M1 found), sign-off's ``frozen`` check. Open: on B's first routed database (run eco-b-5) every layer below M1, the placement and the clock tree are unchanged, but M1 differs by 199 XOR shapes (0.037 um2) where the new M1-to-M2 vias' enclosures reach past the pins, and the frozen check counts 97 M1 changes (``runs/eco_b_5.rst``). Run eco-b-6 reads 181 XOR shapes (0.033 um2) on M1 and every layer below it equal, and its frozen check counts 97 M1 changes, each a new M1-to-M2 via (``runs/eco_b_6.rst``). The router's via-in-pin rule on M1 in Revision A's route (run vip-1, ``runs/vip_1.rst``) still left 54,245 of 275,690 vias outside every single pin rectangle and stalled the timing ECO's route, so it was not taken; M2 stubs on the spares' pins in Revision A have not been tried. Run eco-b-7 keeps Revision A's M1-to-M2 vias in place on the nets that B routes again (the route sees each old via as the pin, and the old via comes back after the route; ``runs/eco_b_7.rst``): M1 differs by 5 XOR shapes (0.0007 um2) at 4 places, one new via 3 nm off a spare's pin bar, one dropped via on a net that the edit left with its driver alone, and two nets that the ECO does not touch but the router moved; sign-off's frozen check counts 35 M1 changes, and its routing check finds 7 M2 markers, 5 of minimum area at kept vias that got no M2 segment and 2 of corner spacing whose cause is not yet found (``signoff/pending``). Run eco-b-8 holds every net that the ECO does not touch as fixed shapes during the route and plans each kept via's M2 into the route's masters (``runs/eco_b_8.rst``): all 795 old vias stay, and the own GDS comparison finds M1 and every layer below it XOR-identical to Revision A. Sign-off's frozen check still counts 28 M1 changes, the new vias on pins that had none in Revision A, each inside its pin's M1; its row is a 'tool:' row, with the GDS comparison standing in. The held nets cost corner spacing: the router keeps none to their shapes, and the routing check finds 48 corner-spacing markers and the DRC deck 8 corner-to-corner markers (listed). Run eco-b-9 holds them as obstructions (``runs/eco_b_9.rst``): M1 stays XOR-identical, and the markers fall to 11 and 3 (listed). Still open.
+     - ``make own-gds_layers`` and its negative test (one box on M1 found), sign-off's ``frozen`` check. Open: on B's first routed database (run eco-b-5) every layer below M1, the placement and the clock tree are unchanged, but M1 differs by 199 XOR shapes (0.037 um2) where the new M1-to-M2 vias' enclosures reach past the pins, and the frozen check counts 97 M1 changes (``runs/eco_b_5.rst``). Run eco-b-6 reads 181 XOR shapes (0.033 um2) on M1 and every layer below it equal, and its frozen check counts 97 M1 changes, each a new M1-to-M2 via (``runs/eco_b_6.rst``). The router's via-in-pin rule on M1 in Revision A's route (run vip-1, ``runs/vip_1.rst``) still left 54,245 of 275,690 vias outside every single pin rectangle and stalled the timing ECO's route, so it was not taken; M2 stubs on the spares' pins in Revision A have not been tried. Run eco-b-7 keeps Revision A's M1-to-M2 vias in place on the nets that B routes again (the route sees each old via as the pin, and the old via comes back after the route; ``runs/eco_b_7.rst``): M1 differs by 5 XOR shapes (0.0007 um2) at 4 places, one new via 3 nm off a spare's pin bar, one dropped via on a net that the edit left with its driver alone, and two nets that the ECO does not touch but the router moved; sign-off's frozen check counts 35 M1 changes, and its routing check finds 7 M2 markers, 5 of minimum area at kept vias that got no M2 segment and 2 of corner spacing whose cause is not yet found (``signoff/pending``). Run eco-b-8 holds every net that the ECO does not touch as fixed shapes during the route and plans each kept via's M2 into the route's masters (``runs/eco_b_8.rst``): all 795 old vias stay, and the own GDS comparison finds M1 and every layer below it XOR-identical to Revision A. Sign-off's frozen check still counts 28 M1 changes, the new vias on pins that had none in Revision A, each inside its pin's M1; its row is a 'tool:' row, with the GDS comparison standing in. The held nets cost corner spacing: the router keeps none to their shapes, and the routing check finds 48 corner-spacing markers and the DRC deck 8 corner-to-corner markers (listed). Run eco-b-9 holds them as obstructions (``runs/eco_b_9.rst``): M1 stays XOR-identical, and the markers fall to 11 and 3; its full sign-off run ended SIGNOFF OPEN with only the listed rows open. Run eco-b-10 adds a scripted repair after the route, ``flow/eco_b_corners.tcl``, that lengthens the rerouted nets' M2 under each diagonal neighbour (``runs/eco_b_10.rst``): sign-off's routing check and the deck then find no corner marker. Open: the frozen check's 'tool:' row.

@@ -12,7 +12,8 @@ ECO_ROUTE_RESUME=1.
      rerouted nets are routed, and the held nets get their own wires back.
      The routed database is saved (route_done.odb, route_done.txt).
   3. flow/eco_b_route_finish.tcl gives back the cells' masters and the old
-     vias, and writes the database, DEF and netlist of level amaryllis_b.
+     vias, and writes the routed database (routed.odb), from which
+     flow/eco_b_corners.tcl makes level amaryllis_b's.
 
 The router's own via-in-pin rule is not used: it takes away the access
 points of pins all over the die whose vias in Revision A reach past them

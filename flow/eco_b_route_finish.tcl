@@ -1,9 +1,8 @@
 # Revision B: detailed route of the nets that flow/eco_b.tcl rewired, part
 # 2, after the route (flow/eco_b_route.py): the cells' masters and Revision
-# A's vias come back, and the database, DEF and netlist of level amaryllis_b
-# are written. It reads the variables that part 1 (flow/eco_b_route.tcl) and
-# the route set: eco_dir, block, nets, swaps, violations, routed, hidden,
-# m1_before.
+# A's vias come back, and the routed database is written. It reads the
+# variables that part 1 (flow/eco_b_route.tcl) and the route set: eco_dir,
+# block, nets, swaps, violations, routed, hidden, m1_before.
 
 if {![string is integer -strict $violations]} {
     error "unreadable violation count '$violations'"
@@ -37,19 +36,12 @@ pin_access
 set outside [access_new_vias $nets]
 set m1_after [m1_shapes $nets]
 
-# Database, DEF and netlist of level amaryllis_b
-set fill_masters {}
-foreach vt $vt_flavours {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_masters ${name}_ASAP7_75t_$vt
-    }
-}
+# The routed database; flow/eco_b_corners.tcl repairs its M2 corner
+# spacing and writes level amaryllis_b's database, DEF and netlist
 if {$violations > 0} {
     write_db $eco_dir/final_failed.odb
 } else {
-    write_db $eco_dir/final.odb
-    write_def $eco_dir/final.def
-    write_verilog -remove_cells $fill_masters $eco_dir/final.v
+    write_db $eco_dir/routed.odb
 }
 
 set report [open $eco_dir/reports/eco_b.txt a]

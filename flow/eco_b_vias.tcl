@@ -744,6 +744,70 @@ proc access_patch_offsets {wire} {
     return $offsets
 }
 
+# One net's M2 shapes: its wire's segments (at the width of its non-default
+# rule where it has one), its vias' M2 and the router's patches
+proc access_net_m2 {net} {
+    set m2 [[[ord::get_db] getTech] findLayer M2]
+    set shapes {}
+    set half [expr {[$m2 getWidth] / 2}]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getLayerRule $m2] ne "NULL"} {
+        set half [expr {[[$rule getLayerRule $m2] getWidth] / 2}]
+    }
+    set patches [access_patch_offsets [$net getWire]]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set last ""
+    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            if {$layer eq "M2"} {
+                if {$last eq ""} {
+                    set last [list $x $y]
+                }
+                lassign $last px py
+                lappend shapes [list [expr {min($x, $px) - $half}] [expr {min($y, $py) - $half}] \
+                    [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}]]
+            }
+            set last [list $x $y]
+        } elseif {$code == $::odb::dbWireDecoder_TECH_VIA || $code == $::odb::dbWireDecoder_VIA} {
+            if {$code == $::odb::dbWireDecoder_TECH_VIA} {
+                set via [$decoder getTechVia]
+            } else {
+                set via [$decoder getVia]
+            }
+            set layer [[$decoder getLayer] getName]
+            if {$last ne ""} {
+                lassign $last px py
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+                        lappend shapes [access_shift [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $px $py]
+                    }
+                }
+            }
+        } elseif {$code == $::odb::dbWireDecoder_RECT} {
+            if {$patches eq ""} {
+                error "wire of [$net getName]: more patches decoded than stored"
+            }
+            set patches [lassign $patches offset]
+            if {$layer eq "M2"} {
+                if {$last eq ""} {
+                    error "wire of [$net getName]: a patch before any point"
+                }
+                lassign $last px py
+                lassign $offset dx0 dy0 dx1 dy1
+                lappend shapes [list [expr {$px + min($dx0, $dx1)}] [expr {$py + min($dy0, $dy1)}] \
+                    [expr {$px + max($dx0, $dx1)}] [expr {$py + max($dy0, $dy1)}]]
+            }
+        }
+    }
+    return $shapes
+}
+
 # The M2 shapes of the die inside a rectangle: other nets' wires (at the
 # width of a non-default rule where the net has one), their vias' M2, the
 # router's patches, cell shapes on M2 and the supply rails. Nets are looked
@@ -756,7 +820,6 @@ proc access_m2_near {rect skip} {
     lassign $rect zx0 zy0 zx1 zy1
     set shapes {}
     set margin 5000
-    set m2 [[[ord::get_db] getTech] findLayer M2]
     if {![info exists ::access_net_boxes]} {
         access_index $margin
     }
@@ -765,62 +828,7 @@ proc access_m2_near {rect skip} {
         if {$net eq $skip || $bx0 > $zx1 || $bx1 < $zx0 || $by0 > $zy1 || $by1 < $zy0} {
             continue
         }
-        set half [expr {[$m2 getWidth] / 2}]
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$rule getLayerRule $m2] ne "NULL"} {
-            set half [expr {[[$rule getLayerRule $m2] getWidth] / 2}]
-        }
-        set patches [access_patch_offsets [$net getWire]]
-        set decoder [odb::dbWireDecoder]
-        $decoder begin [$net getWire]
-        set layer ""
-        set last ""
-        while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-            if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
-                set layer [[$decoder getLayer] getName]
-                set last ""
-            } elseif {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
-                lassign [$decoder getPoint] x y
-                if {$layer eq "M2"} {
-                    if {$last eq ""} {
-                        set last [list $x $y]
-                    }
-                    lassign $last px py
-                    lappend shapes [list [expr {min($x, $px) - $half}] [expr {min($y, $py) - $half}] \
-                        [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}]]
-                }
-                set last [list $x $y]
-            } elseif {$code == $::odb::dbWireDecoder_TECH_VIA || $code == $::odb::dbWireDecoder_VIA} {
-                if {$code == $::odb::dbWireDecoder_TECH_VIA} {
-                    set via [$decoder getTechVia]
-                } else {
-                    set via [$decoder getVia]
-                }
-                set layer [[$decoder getLayer] getName]
-                if {$last ne ""} {
-                    lassign $last px py
-                    foreach box [$via getBoxes] {
-                        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
-                            lappend shapes [access_shift [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $px $py]
-                        }
-                    }
-                }
-            } elseif {$code == $::odb::dbWireDecoder_RECT} {
-                if {$patches eq ""} {
-                    error "wire of [$net getName]: more patches decoded than stored"
-                }
-                set patches [lassign $patches offset]
-                if {$layer eq "M2"} {
-                    if {$last eq ""} {
-                        error "wire of [$net getName]: a patch before any point"
-                    }
-                    lassign $last px py
-                    lassign $offset dx0 dy0 dx1 dy1
-                    lappend shapes [list [expr {$px + min($dx0, $dx1)}] [expr {$py + min($dy0, $dy1)}] \
-                        [expr {$px + max($dx0, $dx1)}] [expr {$py + max($dy0, $dy1)}]]
-                }
-            }
-        }
+        lappend shapes {*}[access_net_m2 $net]
     }
     foreach inst [access_index_find ::access_inst_boxes $rect] {
         set box [$inst getBBox]

@@ -21,6 +21,8 @@ $(ECO_B_STAMPS)/eco_points.sha256: $(ECO_B_NETLIST) flow/eco_b_points.py
 $(ECO_B_STAMPS)/eco_b.sha256: $(ECO_B_START) $(ECO_B)/eco_points.tcl flow/eco_b.tcl flow/eco_b_route.tcl \
     flow/eco_b_route.py flow/eco_b_route_finish.tcl flow/eco_b_hold.py flow/eco_b_vias.tcl \
     flow/eco_b_access_pins.txt $(FLOW_COMMON)
+$(ECO_B_STAMPS)/corners.sha256: $(ECO_B)/routed.odb $(ECO_B)/route_nets.txt flow/eco_b_corners.tcl \
+    flow/eco_b_vias.tcl $(FLOW_COMMON)
 $(ECO_B_STAMPS)/gds.sha256: $(ECO_B)/final.def flow/gds.py
 $(ECO_B_STAMPS)/extract.sha256: $(ECO_B)/final.odb flow/extract.tcl
 # Machines that run two levels at once share one detailed route at a time
@@ -68,7 +70,7 @@ ECO_B_ACCESS_PINS = $(ECO_B)/access_pins.txt
 ECO_B_THREADS ?= $(ROUTE_THREADS)
 ECO_B_ROUTE = env THREADS=$(ECO_B_THREADS) openroad -python -exit -no_init flow/eco_b_route.py
 ECO_B_ATTEMPTS = 3
-$(ECO_B)/final.odb: $(ECO_B_STAMPS)/eco_b.sha256
+$(ECO_B)/routed.odb: $(ECO_B_STAMPS)/eco_b.sha256
 	@mkdir -p $(ECO_B_LOGS) $(ECO_B)/reports
 	@rm -f $(ECO_B_ACCESS_PINS) $@; { grep -v '^#' flow/eco_b_access_pins.txt || true; } > $(ECO_B_ACCESS_PINS); \
 	for attempt in $$(seq 1 $(ECO_B_ATTEMPTS)); do \
@@ -113,6 +115,14 @@ $(ECO_B)/reports/edited_timing_%.txt: $(ECO_B)/edited.odb flow/eco_b_timing.tcl 
 	$(call eco_b_run,edited_timing_$*,env TIMING_DB=$(ECO_B)/edited.odb TIMING_CORNER=$* TIMING_REPORT=$@ \
 	    TIMING_IDEAL_CLOCKS=$(ECO_B_IDEAL_CLOCKS) $(OPENROAD) flow/eco_b_timing.tcl)
 	@sed -n '1,/^$$/p' $@
+
+# Corner spacing on M2 between the rerouted nets and their neighbours,
+# which the route does not keep to held shapes, repaired by lengthening the
+# rerouted nets' M2 (flow/eco_b_corners.tcl)
+$(ECO_B)/final.odb: $(ECO_B_STAMPS)/corners.sha256
+	$(call eco_b_run,corners,env ECO_BUILD_DIR=$(ECO_B) $(OPENROAD) flow/eco_b_corners.tcl)
+	@test -s $@
+	@sed -n -e '/^M2 corner places/p' -e '/^lengthened/p' -e '/^no clear/p' $(ECO_B)/reports/corners.txt
 
 $(ECO_B)/final.def $(ECO_B)/final.v: $(ECO_B)/final.odb
 	@test -s $@
