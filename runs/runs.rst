@@ -343,6 +343,16 @@ macros excluded.
      - 0 (first attempt)
      - 
      - ``eco_b_9.rst``
+   * - eco-b-10
+     - fc1f759 (eco-b-9's routed database)
+     - Revision B's corner-spacing repair after the route, its GDS comparison and sign-off's frozen, routing and drc checks
+     - 
+     - 
+     - 
+     - 0
+     - 0 corner markers (eco-b-9: 11 routing, 3 DRC)
+     - 
+     - ``eco_b_10.rst``
 
 Added cells of the routed runs
 ------------------------------

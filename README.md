@@ -34,7 +34,9 @@ the timing ECO, the final stage and the GDS made again from commit be3f85f,
 whose ECO splits the clock leaves over the slew limit; then a full
 sign-off run with the release bars and the own checks. Revision B's figures
 come from run eco-b-9 (`runs/eco_b_9.rst`), B's ECO on signoff-5's final
-database with the held nets' shapes as obstructions. The level is flat, so sign-off's timing is the flat timing.
+database with the held nets' shapes as obstructions, and for routing, DRC
+and the GDS comparison from run eco-b-10 (`runs/eco_b_10.rst`), the
+corner-spacing repair on eco-b-9's routed database. The level is flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,8 +62,8 @@ database with the held nets' shapes as obstructions. The level is flat, so sign-
 | mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-4 |
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-4 |
 | Revision B, setup at SS | slack at least 0 | +8.0 ps (clamp flag +14.8 ps, tie key +8.0 ps), flow's extracted view | eco-b-9 |
-| Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and every layer below it equal (eco-b-7: 5 XOR shapes on M1, eco-b-6: 181) | eco-b-8 and eco-b-9, own check |
-| Revision B, routing and DRC | clean | **11 corner-spacing markers on M2; DRC: 3 corner-to-corner markers** in the deck's 74 windows (eco-b-8: 48 and 8; eco-b-7: 7 and none) | eco-b-9, sign-off's routing and drc checks |
+| Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and every layer below it equal (eco-b-7: 5 XOR shapes on M1, eco-b-6: 181) | eco-b-8 to eco-b-10, own check |
+| Revision B, routing and DRC | clean | clean in the routing check and in the deck's 74 windows (eco-b-9: 11 corner-spacing markers on M2 and 3 corner-to-corner markers) | eco-b-10, sign-off's routing and drc checks |
 
 Misses are in bold. Paths through the macros rest on their typical-only
 timing views and are estimates. The tree's figures are read with the
@@ -72,8 +74,8 @@ timing view's 5% late derate.
 Release 1.0 (`doc/release.rst`) is both levels signed off, with their
 views and notes. At this commit Revision A is signed off with the release
 bars and Revision B is open, so 1.0 is not yet complete. The figures below
-come from runs signoff-5 (commit be3f85f), eco-b-8 (commit d5f25b3) and
-eco-b-9 (commit a0c2bcf).
+come from runs signoff-5 (commit be3f85f), eco-b-8 (commit d5f25b3),
+eco-b-9 (commit a0c2bcf) and eco-b-10 (commit fc1f759).
 
 Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose runs pass on
@@ -111,7 +113,12 @@ at SS is +7.9 ps in the flow's view (clamp flag +14.6 ps), hold +4.5 ps at
 FF. Run eco-b-9 holds the other nets as obstructions instead of special
 wires, since the router kept no corner spacing to the latter: clean at the
 first attempt, M1 still XOR-identical, setup +8.0 ps, and the routing and
-drc checks down from 48 and 8 corner markers to 11 and 3. Eco-b-8's
+drc checks down from 48 and 8 corner markers to 11 and 3. Run eco-b-10
+adds a scripted repair after the route (`flow/eco_b_corners.tcl`): where a
+rerouted net's M2 ends diagonally nearer than 20 nm to a shape on the next
+track, its M2 is lengthened under that shape until the two overlap by
+18 nm. On eco-b-9's routed database it drew 24 lengthenings, and the
+routing and drc checks then find no corner marker. Eco-b-8's
 sign-off with `--record` ended SIGNOFF FAIL: 26 checks passed
 (LVS, equivalence, rtl, gate simulation, bench, coverage, mutants, slack,
 electrical, clocks, power, drop and the rest), frozen and routing were
@@ -125,8 +132,8 @@ builds without Verilator's `--assert`, although the review table said they
 were checked. `make assertions` and `make assertions-b` now run every bench
 run of A and B with them on (all pass, none fires), and CI runs both.
 
-Open (the rows of `signoff/pending`, under `amaryllis_b:frozen`,
-`amaryllis_b:routing` and the own key `gds_layers`):
+Open (the one row of `signoff/pending`, under `amaryllis_b:frozen`, and
+what has not run):
 
 * Sign-off's frozen check counts 28 M1 changes in Revision B, each a new
   M1-to-M2 via on a pin that had no via in Revision A (mostly spare cells'
@@ -138,16 +145,14 @@ Open (the rows of `signoff/pending`, under `amaryllis_b:frozen`,
   `signoff/pending` is a 'tool:' row, and the own check `gds_layers`
   (`make own-gds_layers`, seen to fail on a copy with one M1 box added)
   stands in for it.
-* Revision B's routing check finds 11 corner-spacing markers on M2 in
-  run eco-b-9, and the DRC deck 3 corner-to-corner markers at the same
-  places (M2.S.6, V1.S.3). Run eco-b-8 held the other nets as special
-  wires, to which the router keeps no corner spacing (48 and 8 markers);
-  eco-b-9 holds them as obstructions. Eco-b-9's full sign-off run with
-  `--record` ended SIGNOFF OPEN amaryllis_b: 26 checks passed, open only
-  on these listed rows; B's views were written from its database and
-  their pin check passes.
+* Eco-b-10's database has had only sign-off's frozen, routing and drc
+  checks and the GDS comparison; its full sign-off run, record and views
+  are those of eco-b-9, whose full run passed every other check. The
+  repair ran by itself on eco-b-9's routed database; the ECO has not been
+  run from the start with it.
 * Release 1.0 asks for one `make signoff` from a clean checkout building
-  both levels; no such run has been made. Revision A's figures come from
+  both levels. One such run is under way from commit db608b4 (before the
+  corner repair), and its results are not yet in. Revision A's figures come from
   signoff-4's build (made from an empty folder) with the ECO and later
   stages made again in signoff-5, and Revision B's from the ECO on it.
 * The clock tree's leaves are routed on M2 and M3, since the clock layer
