@@ -615,11 +615,12 @@ Revision B is a metal-only respin of Revision A's routed database. For the
 top nothing moves: the outline, the pins and their order, the power grid
 and the feed points are those of Revision A. All cells, the placement, the
 clock tree, M1 and every layer below it are XOR-identical to Revision A
-(run eco-b-8), and only nets that the change touches are routed again, on
-M2 to M7; Revision B keeps Revision A's M1-to-M2 vias on those nets in
-place, and its new vias stand inside their pins' M1. Revision B's routing
-still has 48 corner-spacing markers on M2 and M3 (``doc/release.rst``), so
-it is not yet signed off. The spare
+(runs eco-b-8 to eco-b-10), and only nets that the change touches are
+routed again, on M2 to M7; Revision B keeps Revision A's M1-to-M2 vias on
+those nets in place, and its new vias stand inside their pins' M1. A
+repair after the route lengthens the rerouted nets' M2 where it ended
+diagonally too near a neighbour (run eco-b-10). Revision B is not signed
+off: ``doc/release.rst`` gives its open items. The spare
 flops that take the new registers keep their clock, scan enable and scan
 input, so the chains keep their order and lengths. The netlist and the
 timing views are written again from Revision B's database with
