@@ -602,7 +602,11 @@ The views have these known limits:
   drivers are not counted twice. They model the functional mode only, so
   the top times scan shift flat or from ``amaryllis_shift.sdc``.
 * A top timed on the Liberty views sees the block's ports and none of its
-  inner paths, which the block's sign-off covers.
+  inner paths, which the block's sign-off covers. The block's own hold
+  slack at FF is +4.5 ps (runs signoff-5 and eco-b-9). Timed flat inside a
+  chip, with the top's parasitics and clock arrival, a block's inner hold
+  can read a few picoseconds worse than alone, so a top that times the
+  block flat should check hold at FF on the block's registers as well.
 * The SRAM macros have a typical view only, so paths through them are
   estimates at all corners.
 * Both revisions' views name the cell ``amaryllis``, so a top loads one
