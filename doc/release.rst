@@ -7,12 +7,25 @@ respin made by a script on Revision A's routed database. Both are the cell
 ``amaryllis`` with the same outline, pins and power grid. The release is the
 repository at one commit. Every file listed below is rebuilt from it by make
 with the installed tools and the ASAP7 platform, and none of them is
-committed. Revision A is signed off with the release bars (run
-signoff-5); Revision B is not: in run eco-b-8 its M1 and every layer below
-are XOR-identical to Revision A, and its open items are the corner spacing
-of its new routes (48 markers of the routing check, 8 of the DRC deck) and
-the frozen check's count of new vias inside their pins, a 'tool:' row; the
-figures at the end give them.
+committed.
+
+Release 1.0 is commit db608b4, built and judged by one ``make signoff
+THREADS=8 ROUTE_THREADS=12`` from a clean checkout with an empty build
+folder (run release-1, ``runs/release_1.rst``). In that run Revision A
+ends SIGNOFF PASS with every own script passed, and repeats run signoff-5
+exactly; ``signoff run signoff/amaryllis.toml --release`` on it is recorded
+below. Revision B repeats run eco-b-9 exactly and is not signed off: its
+open items are all listed in ``signoff/pending`` (the frozen check's count
+of new vias inside their pins, a 'tool:' row with the own GDS comparison
+standing in, and the corner spacing of its new routes: 11 markers of the
+routing check and 3 of the DRC deck).
+
+After 1.0, commit fc1f759 adds a scripted corner-spacing repair after
+Revision B's route (run eco-b-10, ``runs/eco_b_10.rst``). On eco-b-9's
+routed database it clears all 14 corner markers, and Revision B's full
+sign-off there leaves only the 'tool:' row open. That is not part of 1.0:
+the ECO has not been run from the start with the repair, and no clean
+``make signoff`` has been made at that commit.
 
 Levels
 ------
@@ -29,7 +42,7 @@ Levels
      - ``build/amaryllis/``
      - ``signoff/amaryllis.toml``
    * - ``amaryllis_b``
-     - ``rtl/`` with ``eco/revision_b.patch`` applied to a copy (``design_b.json``), and ``flow/eco_b.tcl`` then ``flow/eco_b_route.py`` run on Revision A's ``final.odb``
+     - ``rtl/`` with ``eco/revision_b.patch`` applied to a copy (``design_b.json``), and ``flow/eco_b.tcl`` then ``flow/eco_b_route.py`` run on Revision A's ``final.odb`` (after 1.0, then ``flow/eco_b_corners.tcl``)
      - ``build/amaryllis_b/``
      - ``signoff/amaryllis_b.toml``
 
@@ -74,10 +87,11 @@ notes say what each view is for.
 full and then the own scripts (``make signoff-a``), then builds
 ``amaryllis_b`` by the ECO on that database and runs its sign-off and the
 GDS comparison (``make signoff-b``), and passes only with SIGNOFF PASS on
-both levels and all own scripts passed. The views are written by
-``make views``. ``signoff run signoff/amaryllis.toml --release`` ended
-SIGNOFF PASS in run signoff-5. The release bars have not been run on
-Revision B, which is not signed off.
+both levels and all own scripts passed. In run release-1 it ended with
+Revision A passed and Revision B open, so the command itself failed, as it
+must while B is not signed off. The views are written by ``make views``.
+The release bars have not been run on Revision B, which is not signed
+off.
 
 Own checks
 ----------
@@ -132,9 +146,12 @@ taken at. Run signoff-5 is signoff-4's build of the frozen RTL (made by
 make from an empty build folder at commit 5412dc4) through detailed
 routing, with the timing ECO, the final stage and the GDS made again at
 commit be3f85f, then ``signoff run --release`` and the own checks. Run
-eco-b-8 is Revision B's ECO on signoff-5's final database, made by make at
-commit d5f25b3, with B's RTL at commit c102b9e. Figures that rest on the SRAMs' typical-only models or on their
-estimated 3 mW are estimates.
+eco-b-9 is Revision B's ECO on signoff-5's final database, made by make at
+commit a0c2bcf, with B's RTL at commit c102b9e. Run release-1 built both
+again from a clean checkout at commit db608b4 and repeated both databases
+byte for byte (``runs/release_1.rst``), so their figures are release 1.0's.
+Figures that rest on the SRAMs' typical-only models or on their estimated
+3 mW are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -215,35 +232,47 @@ estimated 3 mW are estimates.
      - 99.8% of lines and 99.4% of branches, 93% and 90% of mutants killed
      - signoff-5
      - be3f85f
+   * - one ``make signoff`` from a clean checkout, both levels
+     - Revision A SIGNOFF PASS and every own script passed, repeating signoff-5's database byte for byte; Revision B SIGNOFF OPEN on the listed rows, repeating eco-b-9's; the own GDS comparison passed; 4 h 43 min
+     - release-1
+     - db608b4
+   * - Revision A with the release bars
+     - ``signoff run signoff/amaryllis.toml --release``: SIGNOFF PASS, 28 checks passed
+     - signoff-5, release-1
+     - be3f85f, db608b4
    * - hand-off views of Revision A and their pin check
      - written by ``make views``; LEF and the three Liberty models name the netlist's 32 ports with their directions and widths
      - signoff-5
      - bc62e30
    * - Revision B, at most 30 spare gates for each change
      - 17 gates and 31 flops for the tie-break, 11 gates and 3 flops for the clamp flag
-     - eco-b-8
-     - d5f25b3
+     - eco-b-9
+     - a0c2bcf
    * - Revision B, routed by the ECO script alone
-     - 134 nets routed again on M2 to M7 with every other net held, 0 router violations at the third attempt, all 795 of Revision A's M1-to-M2 vias on them kept in place
-     - eco-b-8
-     - d5f25b3
+     - 134 nets routed again on M2 to M7 with every other net held, 0 router violations at the first attempt, all 795 of Revision A's M1-to-M2 vias on them kept in place
+     - eco-b-9, release-1
+     - a0c2bcf, db608b4
    * - Revision B, setup at SS
-     - +7.9 ps in the flow's extracted view and met in sign-off's timing: clamp flag +14.6 ps, tie key +7.9 ps; no slew, capacitance or fanout miss
-     - eco-b-8
-     - d5f25b3
+     - +7.98 ps in sign-off's timing, +8.0 ps in the flow's extracted view (clamp flag +14.8 ps, tie key +8.0 ps); hold +4.47 ps at FF; no slew, capacitance or fanout miss
+     - eco-b-9
+     - a0c2bcf
    * - Revision B, equivalent to its RTL
      - equivalence with B's resynthesised RTL and sign-off's rtl check against B's RTL both passed
-     - eco-b-8
-     - d5f25b3
+     - eco-b-9
+     - a0c2bcf
    * - Revision B, cells, placement, tree and layers below V1 unchanged
      - the own GDS comparison finds M1 and every layer below it XOR-identical; frozen check 8 of 9: placement, clock tree, pins, base layers and outline pass, and 28 M1 changes, each a new M1-to-M2 via inside its pin's M1 (listed as a 'tool:' row, the GDS comparison standing in)
-     - eco-b-8
-     - d5f25b3
+     - eco-b-9
+     - a0c2bcf
    * - Revision B, signed off with Revision A's limits
-     - SIGNOFF FAIL, not signed off: 26 checks passed (LVS, equivalence, rtl, gate simulation, bench, coverage, mutants, slack, electrical, clocks, power, drop and the rest); open the frozen M1 item above and the routing check's 48 corner-spacing markers on M2 and M3 (listed); DRC failed on 8 corner-to-corner markers at the same places, listed since
-     - eco-b-8
-     - d5f25b3
+     - SIGNOFF OPEN, not signed off: 26 checks passed (LVS, equivalence, rtl, gate simulation, bench, coverage, mutants, slack, electrical, clocks, power, drop and the rest); open only on listed rows: the frozen M1 item above, 11 corner-spacing markers on M2 in the routing check and 3 corner-to-corner markers of the deck (M2.S.6 twice, V1.S.3 once)
+     - eco-b-9, release-1
+     - a0c2bcf, db608b4
    * - hand-off views of Revision B and their pin check
-     - written by ``make views VIEWS_LEVEL=amaryllis_b``; LEF and the three Liberty models name the netlist's 32 ports with their directions and widths
-     - eco-b-8
-     - d5f25b3
+     - written by ``make views VIEWS_LEVEL=amaryllis_b`` from eco-b-9's database; LEF and the three Liberty models name the netlist's 32 ports with their directions and widths
+     - eco-b-9
+     - b5f90f7
+   * - after 1.0: Revision B's corner spacing repaired after the route
+     - 24 lengthenings of rerouted nets' M2; routing check and deck find no corner marker; every other check passes in its full sign-off run and a run of rtl alone (the first run's rtl was stopped by the out-of-memory killer), but the frozen 'tool:' row
+     - eco-b-10
+     - fc1f759

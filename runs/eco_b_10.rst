@@ -80,7 +80,34 @@ repaired database (own ``--out``, beside Revision A's release build):
 The run ended FAIL only because the three pending rows for routing and
 DRC had nothing left under them; they are removed.
 
-Not yet run on this database at the time of this record: the full
-sign-off run with ``--record``, B's timing in the flow's view and B's
-views; eco-b-9's full run passed every check but the three listed ones on
-a database that differs from this one by the 24 lengthenings alone.
+Full sign-off
+-------------
+
+With the three rows removed, ``signoff run signoff/amaryllis_b.toml -j 5
+--record`` ran in full on the repaired database. A first attempt beside
+the release build's timing ECO (36 GB) was stopped by the kernel's
+out-of-memory killer; the second ran beside the release build's sign-off
+of Revision A and ended ``SIGNOFF FAIL``: 27 checks passed (routing and
+drc among them, LVS, equivalence, slack in both modes at every corner,
+clocks, ir, power, gate simulation, bench, coverage, mutants and the rest),
+frozen open on its 'tool:' row, and rtl failed because its Yosys process
+was stopped by the out-of-memory killer while three sign-off runs shared
+the machine (``read_slang: yosys exited with -9``), not on a finding. The
+record wrote B's rows of ``runs/signoff.csv``: setup slack +7.98 ps, hold
+slack +4.47 ps, 540,181 um of wire. ``signoff run --only rtl`` then ran by
+itself with its own ``--out`` (448 s) and passed, 6 of 6 items. So on
+this database every check of sign-off passes but the frozen check's
+'tool:' row, across those two runs; no single run has yet ended
+``SIGNOFF OPEN`` on it.
+
+``make eco-b-timing`` on the repaired database reads the same summary as
+eco-b-9: setup WNS +8.0 ps at SS, hold WNS +4.5 ps at FF, B's new paths at
+least +22.9 ps of hold at FF. B's views were written again from it
+(``make views VIEWS_LEVEL=amaryllis_b``), and ``view_pins`` passes.
+
+What is left
+------------
+
+The frozen check's 'tool:' row. The repair ran by itself on eco-b-9's
+routed database; ``make eco-b`` from the start with it, and a clean
+``make signoff`` at this commit, have not been run.

@@ -353,6 +353,16 @@ macros excluded.
      - 0 corner markers (eco-b-9: 11 routing, 3 DRC)
      - 
      - ``eco_b_10.rst``
+   * - release-1
+     - db608b4 (clean checkout, empty build folder)
+     - one ``make signoff`` of both levels from synthesis to sign-off and the own checks, then ``--release`` on Revision A; both databases as signoff-5's and eco-b-9's
+     - +14.8
+     - 0
+     - +7.3
+     - 0
+     - 0 (A); B as eco-b-9
+     - 13,017
+     - ``release_1.rst``
 
 Added cells of the routed runs
 ------------------------------

@@ -23,7 +23,7 @@ amaryllis_b,hold_slack_ns,0.004469
 amaryllis_b,max_delays_ns,0.84175
 amaryllis_b,period_ns,0.84175
 amaryllis_b,power_mw,226.498
-amaryllis_b,setup_slack_ns,0.007983
+amaryllis_b,setup_slack_ns,0.007981
 amaryllis_b,synth_cells,79573
 amaryllis_b,timed_endpoints,47368
-amaryllis_b,wire_length_um,540180
+amaryllis_b,wire_length_um,540181

@@ -36,7 +36,11 @@ sign-off run with the release bars and the own checks. Revision B's figures
 come from run eco-b-9 (`runs/eco_b_9.rst`), B's ECO on signoff-5's final
 database with the held nets' shapes as obstructions, and for routing, DRC
 and the GDS comparison from run eco-b-10 (`runs/eco_b_10.rst`), the
-corner-spacing repair on eco-b-9's routed database. The level is flat, so sign-off's timing is the flat timing.
+corner-spacing repair on eco-b-9's routed database. Run release-1
+(`runs/release_1.rst`) built both levels again by one `make signoff` from a
+clean checkout at commit db608b4 and repeated signoff-5's and eco-b-9's
+databases byte for byte, so their figures are release 1.0's. The level is
+flat, so sign-off's timing is the flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -71,11 +75,15 @@ timing view's 5% late derate.
 
 ## What is closed and what is open
 
-Release 1.0 (`doc/release.rst`) is both levels signed off, with their
-views and notes. At this commit Revision A is signed off with the release
-bars and Revision B is open, so 1.0 is not yet complete. The figures below
-come from runs signoff-5 (commit be3f85f), eco-b-8 (commit d5f25b3),
-eco-b-9 (commit a0c2bcf) and eco-b-10 (commit fc1f759).
+Release 1.0 (`doc/release.rst`) is commit db608b4 as run release-1 built
+and judged it from a clean checkout: Revision A signed off with every own
+check passed, Revision B open only on the items that `signoff/pending`
+lists, with both levels' views and the notes. Commit fc1f759 and later add
+Revision B's corner-spacing repair (run eco-b-10), which closes B's corner
+markers but is not yet in a clean `make signoff`. The figures below come
+from runs signoff-5 (commit be3f85f), eco-b-8 (commit d5f25b3), eco-b-9
+(commit a0c2bcf), eco-b-10 (commit fc1f759) and release-1 (commit
+db608b4).
 
 Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose runs pass on
@@ -145,16 +153,19 @@ what has not run):
   `signoff/pending` is a 'tool:' row, and the own check `gds_layers`
   (`make own-gds_layers`, seen to fail on a copy with one M1 box added)
   stands in for it.
-* Eco-b-10's database has had only sign-off's frozen, routing and drc
-  checks and the GDS comparison; its full sign-off run, record and views
-  are those of eco-b-9, whose full run passed every other check. The
-  repair ran by itself on eco-b-9's routed database; the ECO has not been
-  run from the start with it.
-* Release 1.0 asks for one `make signoff` from a clean checkout building
-  both levels. One such run is under way from commit db608b4 (before the
-  corner repair), and its results are not yet in. Revision A's figures come from
-  signoff-4's build (made from an empty folder) with the ECO and later
-  stages made again in signoff-5, and Revision B's from the ECO on it.
+* On eco-b-10's database every sign-off check but the frozen 'tool:' row
+  passes, across its full run with `--record` (whose rtl check was stopped
+  by the out-of-memory killer while three sign-off runs shared the
+  machine) and a run of rtl alone; no single run has yet ended SIGNOFF
+  OPEN on it. The repair ran by itself on eco-b-9's routed database; the
+  ECO has not been run from the start with it. B's views were written
+  from it and their pin check passes.
+* Run release-1, the one clean `make signoff` (commit db608b4), is from
+  before the corner repair: in it Revision B is eco-b-9's database, open
+  on the frozen 'tool:' row and on 11 routing and 3 DRC corner markers,
+  all listed at that commit, so the command ended in failure, as it must
+  while B is not signed off. A clean `make signoff` with the repair has
+  not been run, nor `--release` on Revision B.
 * The clock tree's leaves are routed on M2 and M3, since the clock layer
   range of M4 to M7 binds only the nets above them; the ECO's split mends
   the leaf where that broke the slew limit. The tree's margins at SS are
