@@ -23,9 +23,9 @@ routing check and 3 of the DRC deck).
 After 1.0, commit fc1f759 adds a scripted corner-spacing repair after
 Revision B's route (run eco-b-10, ``runs/eco_b_10.rst``). On eco-b-9's
 routed database it clears all 14 corner markers, and Revision B's full
-sign-off there leaves only the 'tool:' row open. That is not part of 1.0:
-the ECO has not been run from the start with the repair, and no clean
-``make signoff`` has been made at that commit.
+sign-off there leaves only the 'tool:' row open, and ``make eco-b`` from
+the start with the repair gives the same database byte for byte. That is
+not part of 1.0: no clean ``make signoff`` has been made at that commit.
 
 Levels
 ------

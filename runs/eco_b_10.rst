@@ -105,9 +105,17 @@ eco-b-9: setup WNS +8.0 ps at SS, hold WNS +4.5 ps at FF, B's new paths at
 least +22.9 ps of hold at FF. B's views were written again from it
 (``make views VIEWS_LEVEL=amaryllis_b``), and ``view_pins`` passes.
 
+From the start
+--------------
+
+``make THREADS=12 ECO_B=<empty folder> eco-b`` then ran the whole ECO with
+the repair from Revision A's final database: the route clean at its first
+attempt (790 s), the repair 466 s. Its final DEF (but for the date line),
+netlist and repair report are byte for byte those above, so this record's
+figures are what ``make eco-b`` gives at this commit.
+
 What is left
 ------------
 
-The frozen check's 'tool:' row. The repair ran by itself on eco-b-9's
-routed database; ``make eco-b`` from the start with it, and a clean
-``make signoff`` at this commit, have not been run.
+The frozen check's 'tool:' row. A clean ``make signoff`` at a commit with
+the repair has not been run.

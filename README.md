@@ -157,9 +157,9 @@ what has not run):
   passes, across its full run with `--record` (whose rtl check was stopped
   by the out-of-memory killer while three sign-off runs shared the
   machine) and a run of rtl alone; no single run has yet ended SIGNOFF
-  OPEN on it. The repair ran by itself on eco-b-9's routed database; the
-  ECO has not been run from the start with it. B's views were written
-  from it and their pin check passes.
+  OPEN on it. `make eco-b` from the start with the repair gives the same
+  database byte for byte. B's views were written from it and their pin
+  check passes.
 * Run release-1, the one clean `make signoff` (commit db608b4), is from
   before the corner repair: in it Revision B is eco-b-9's database, open
   on the frozen 'tool:' row and on 11 routing and 3 DRC corner markers,
@@ -209,7 +209,10 @@ sessions: the edits and incremental global route with timing views
 of OpenROAD (`flow/eco_b_route.py`, which runs `flow/eco_b_route.tcl`
 before the route and `flow/eco_b_route_finish.tcl` after it) that writes
 its routed database before the steps after the route;
-`ECO_ROUTE_RESUME=1` on that script runs those steps again from it. An
+`ECO_ROUTE_RESUME=1` on that script runs those steps again from it. A
+stage of its own, `flow/eco_b_corners.tcl`, then repairs M2 corner spacing
+on the routed database (`routed.odb`) and writes B's `final.odb`, DEF and
+netlist. An
 attempt takes about 20 minutes and the route session about 14 GB; a full
 sign-off run takes about 13 GB in its main process.
 
