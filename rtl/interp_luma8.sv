@@ -207,7 +207,7 @@ module interp_luma8 #(
             h_cut_q <= g_h_tree[H_SPLIT].operand;
         end
 
-        // horizontal result
+        // horizontal result, -24,552 to 90,024 before the shift of two
         logic [17:0] h_sum;
 
         assign h_sum = g_h_tree[H_LEVELS].operand[0] + g_h_tree[H_LEVELS].operand[1];
@@ -217,23 +217,26 @@ module interp_luma8 #(
         end
 
         // vertical taps, oldest row first, mirrored for phase 3
-        logic signed [21:0] v_row [8];
-        logic signed [21:0] v_tap [8];
+        logic signed [22:0] v_row [8];
+        logic signed [22:0] v_tap [8];
 
         for (genvar t = 0; t < 7; t++) begin : g_v_row
-            assign v_row[t] = 22'(signed'(history[(6-t)*FILTER_COLUMNS*16 + column*16 +: 16]));
+            assign v_row[t] = 23'(signed'(history[(6-t)*FILTER_COLUMNS*16 + column*16 +: 16]));
         end
 
-        assign v_row[7] = 22'(signed'(h_data[column*16 +: 16]));
+        assign v_row[7] = 23'(signed'(h_data[column*16 +: 16]));
 
         for (genvar t = 0; t < 8; t++) begin : g_v_tap
             assign v_tap[t] = v_mirror ? v_row[7-t] : v_row[t];
         end
 
-        // vertical terms, split like the horizontal ones
-        logic [21:0]        v_raw [V_TERMS];
-        logic [21:0]        v_operand [V_TERMS+1];
-        logic [21:0]        v_cut_q [V_CUT];
+        // vertical terms, split like the horizontal ones. Horizontal
+        // results lie in -6,138 to 22,506, so the vertical sum with its
+        // rounding constant lies in -1,079,776 to 2,128,352 (phases 2 and 2):
+        // terms, tree and sum are 23 bits, signed.
+        logic [22:0]        v_raw [V_TERMS];
+        logic [22:0]        v_operand [V_TERMS+1];
+        logic [22:0]        v_cut_q [V_CUT];
 
         assign v_raw[0] = pick_wide(v_filter, v_tap[0]);
         assign v_raw[1] = pick_wide(v_filter, v_tap[1] << 2);
@@ -256,25 +259,25 @@ module interp_luma8 #(
         assign v_raw[16] = pick_wide(!v_filter, v_tap[7] << 6);
 
         for (genvar term = 0; term < V_TERMS; term++) begin : g_v_operand
-            assign v_operand[term] = v_raw[term] ^ {22{SUBTRACTED[term]}};
+            assign v_operand[term] = v_raw[term] ^ {23{SUBTRACTED[term]}};
         end
 
         // Rounding of both shifts and of the final (P + 8) >> 4 folds into
         // the constant, because (S >> 6) + 8 equals (S + 512) >> 6.
-        assign v_operand[V_TERMS] = 22'(ones(SUBTRACTED) + 512);
+        assign v_operand[V_TERMS] = 23'(ones(SUBTRACTED) + 512);
 
         // carry-save tree, registered after level V_SPLIT
         for (genvar level = 0; level <= V_LEVELS; level++) begin : g_v_tree
             localparam int COUNT = operands(V_TERMS + 1, level);
 
-            logic [21:0] operand [COUNT];
+            logic [22:0] operand [COUNT];
 
             if (level == 0) begin : g_leaf
                 assign operand = v_operand;
             end else begin : g_node
                 localparam int ABOVE = operands(V_TERMS + 1, level - 1);
 
-                logic [21:0] above [ABOVE];
+                logic [22:0] above [ABOVE];
 
                 if (level == V_SPLIT + 1) begin : g_cut
                     assign above = v_cut_q;
@@ -283,9 +286,9 @@ module interp_luma8 #(
                 end
 
                 for (genvar group = 0; group < ABOVE / 3; group++) begin : g_group
-                    logic [21:0] a;
-                    logic [21:0] b;
-                    logic [21:0] c;
+                    logic [22:0] a;
+                    logic [22:0] b;
+                    logic [22:0] c;
 
                     assign a = above[3*group];
                     assign b = above[3*group+1];
@@ -304,17 +307,18 @@ module interp_luma8 #(
             v_cut_q <= g_v_tree[V_SPLIT].operand;
         end
 
-        // prediction, clipped to 10 bits
-        logic [21:0]        v_sum;
-        logic signed [11:0] v_scaled;
+        // prediction, clipped to 10 bits: 0 when negative, 1023 when any bit
+        // above bit 9 is set
+        logic [22:0]        v_sum;
+        logic signed [12:0] v_scaled;
 
         assign v_sum = g_v_tree[V_LEVELS].operand[0] + g_v_tree[V_LEVELS].operand[1];
-        assign v_scaled = 12'(signed'(v_sum) >>> 10);
+        assign v_scaled = 13'(signed'(v_sum) >>> 10);
 
         always_ff @(posedge gated_clk) begin
-            if (v_scaled[11]) begin
+            if (v_scaled[12]) begin
                 pred[column*10 +: 10] <= '0;
-            end else if (v_scaled[10]) begin
+            end else if (|v_scaled[11:10]) begin
                 pred[column*10 +: 10] <= '1;
             end else begin
                 pred[column*10 +: 10] <= v_scaled[9:0];
@@ -327,7 +331,7 @@ module interp_luma8 #(
         return on ? value : '0;
     endfunction
 
-    function automatic logic [21:0] pick_wide(input logic on, input logic [21:0] value);
+    function automatic logic [22:0] pick_wide(input logic on, input logic [22:0] value);
         return on ? value : '0;
     endfunction
 
