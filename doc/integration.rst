@@ -216,8 +216,8 @@ is synchronized inside its domain, so the top needs no synchronizer for
 them and may release them at any time. As soon as a reset pin falls, the
 ports of its domain close (``cmd_ready``, ``win_tready``, ``src_tready``,
 ``res_valid`` and ``cost_ack`` for the core, ``ring_in_ready`` and
-``ring_out_valid`` for the ring). After the pin rises they stay closed for
-two to six cycles of their clock.
+``ring_out_valid`` for the ring). When they open again after the pin rises
+is given in the interface document's section Resets.
 
 A core reset aborts all blocks in the engine but leaves the cost table
 and the ring registers alone. A ring reset restores the ring registers,
@@ -232,8 +232,9 @@ The senders around the block must follow these rules:
   request that was outstanding at a ring reset as lost.
 * The command sender must not send a command for a CTU position until mode
   decision has read the table entries it needs from that position's
-  previous block. An entry is valid from its block's result until the next
-  command for the same position, and it survives a core reset.
+  previous block. An entry is valid from the cycle in which its block's
+  ``res_valid`` rises until the next command for the same position, and it
+  survives a core reset.
 
 In scan shift both resets are held released.
 
@@ -261,11 +262,11 @@ leave in the order they arrived.
      - read
      - 0x4146
    * - 0x01
-     - control, bit 0 enables the engine
+     - control, bit 0 enables the engine; bits 15:1 read 0 and ignore writes
      - read, write
      - 0x0001
    * - 0x02
-     - status, bit 0 busy, bit 1 clamp flag, bit 2 enable as seen by the engine
+     - status, bit 0 busy, bit 1 clamp flag, bit 2 enable as seen by the engine; bits 15:3 read 0
      - read
      - 0x0000
    * - 0x03
@@ -278,15 +279,17 @@ leave in the order they arrived.
      - 0x0000
 
 Status and both counters are one snapshot that the engine sends across
-continuously. A read returns one whole snapshot, never a mix of two, and
-the snapshot is at most 12 ring cycles old while neither reset is active.
-Until the first snapshot after a ring reset arrives, they read 0. A change
-of the enable bit never affects a block that has started.
+continuously; how old a read's values can be, and how soon a written enable
+reaches the engine, are given in the interface document's section Register
+ring. A change of the enable bit never affects a block that has started,
+and while it is 0 no block starts, even one whose inputs have all arrived
+(interface document, section Throughput).
 
 Mode decision reads the cost table over ``cost_req`` and ``cost_ack``. The
 requester holds ``cost_req`` and ``cost_addr`` until ``cost_ack`` is 1 for
 one cycle, with the entry on ``cost_data`` in that cycle, and may present
-the next address in the following cycle. A read takes at least 3 cycles.
+the next address in the following cycle. A read takes 3 to 7 cycles, as
+the interface document's section Cost table details.
 
 The interface document gives the full rules in its sections Register ring,
 Clamp flag, Resets and Where requests meet, and the table format in its

@@ -202,8 +202,9 @@ A read starts when ``cost_req`` is 1. The requester holds ``cost_req`` and
 ``cost_addr`` until ``cost_ack`` is 1 for one cycle, with the entry on
 ``cost_data`` in that same cycle. In the cycle after the acknowledge the
 requester may drop ``cost_req`` or present the next address. ``cost_data``
-is only meaningful while ``cost_ack`` is 1. A read takes at least 3 cycles
-from request to acknowledge.
+is only meaningful while ``cost_ack`` is 1. ``cost_ack`` is 1 in the third
+cycle after the first cycle with ``cost_req`` 1, one cycle later for each
+engine write to the same bank that the read waits behind, so 3 to 7 cycles.
 
 Computing a block
 -----------------
@@ -338,12 +339,18 @@ Throughput
 ~~~~~~~~~~
 
 A block starts when its command, window and source have all arrived, the
-engine is enabled, and fewer than two blocks are in flight or waiting at the
-result port. A block counts from its start until its result is transferred.
-With the result port never stalled, consecutive results come at most 1,700
-cycles apart. While a block runs, the engine takes the next block's
-command, window and source, so with senders that never stall, all three
-have been taken by the time the running block's result is sent.
+engine is enabled, the block ahead (if any) has issued its last window read,
+and fewer than two blocks are in flight or waiting at the result port. That
+read comes at most 30 cycles before the block ahead's result is offered,
+when no earlier result waits at the port. A block counts from its start
+until its result is transferred. With the result port never stalled,
+consecutive results come at most 1,700 cycles apart at FILTER_COLUMNS = 8,
+and 3,400 at 4, and a block's result is offered at most 1,700 cycles after
+its start (3,400 at FILTER_COLUMNS = 4). While a block runs, the engine
+takes the next block's command, window and source, so with senders that
+never stall, all three have been taken by the time the running block's
+result is sent. Enable gates only the start. The engine still takes the
+command, window and source of the next two blocks.
 
 Register ring
 -------------
@@ -351,8 +358,9 @@ Register ring
 The ring is a daisy chain of nodes on ``ring_clk``. A flit moves from one
 node to the next by valid/ready. This node accepts a flit when
 ``ring_in_valid`` and ``ring_in_ready`` are both 1, and passes it on, or
-answers it, on ``ring_out`` one or more cycles later. Flits leave in the
-order they arrived.
+answers it, on ``ring_out``. The node offers a flit in the cycle after it
+takes it, and takes no other flit until that one has left. Flits leave in
+the order they arrived.
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +396,11 @@ unchanged.
      - read
      - 0x4146
    * - 0x01
-     - control: bit 0 enables the engine
+     - control: bit 0 enables the engine; bits 15:1 read 0 and ignore writes
      - read, write
      - 0x0001
    * - 0x02
-     - status: bit 0 busy, bit 1 clamp flag (0 in Revision A), bit 2 enable as seen by the engine
+     - status: bit 0 busy, bit 1 clamp flag (0 in Revision A), bit 2 enable as seen by the engine; bits 15:3 read 0
      - read
      - 0x0000
    * - 0x03
@@ -404,16 +412,19 @@ unchanged.
      - read
      - 0x0000
 
-Other addresses read 0 and ignore writes, and so do the read-only
-registers. Busy is 1 while any block is in flight or waiting at the result
+Other addresses read 0 and ignore writes. Writes to the read-only
+registers are ignored, and the response carries the register's value. Busy is 1 while any block is in flight or waiting at the result
 port.
 
 Status, result count and stall count are a snapshot that the engine sends
-across continuously, all fields together. A read returns one whole snapshot,
-never a mix of two, and a snapshot is at most 12 ring cycles old when no
-reset is active. The enable bit reaches the engine as a level through a
-synchronizer, and the engine samples it when it decides to start a block,
-so a change never affects a block that has started.
+across continuously, all fields together. Each read returns one register
+of one snapshot, and no read returns an older snapshot than an earlier read
+did. A read returns values that the engine held at most 12 ring cycles
+before the node takes the request, when no reset is active. The enable bit
+reaches the engine as a level through a synchronizer: a written enable
+reaches the engine within four core cycles of the ring edge at which the
+node takes the write. The engine samples it when it decides to start a
+block, so a change never affects a block that has started.
 
 Clamp flag
 ~~~~~~~~~~
@@ -450,8 +461,9 @@ own domain. As soon as ``core_rst_n`` falls, ``cmd_ready``, ``win_tready``,
 ``src_tready``, ``res_valid`` and ``cost_ack`` go to 0, so no transfer
 completes on or after the edge where the reset asserts. As soon as
 ``ring_rst_n`` falls, ``ring_in_ready`` and ``ring_out_valid`` go to 0.
-After a reset pin rises, its ports stay closed for at least two and at most
-six cycles of their clock, while the logic behind them leaves reset.
+After a reset pin rises, no transfer completes at the first two rising
+edges of its ports' clock, and their ready outputs are 1 after the sixth
+edge at the latest.
 
 A core reset alone aborts every block, empties the command queue and the
 window and source buffers, and clears the result records and the counters.
@@ -459,15 +471,16 @@ It leaves the cost table's contents and the ring registers alone. The
 command, window and source senders must be reset with the engine and start
 again at a new block's first command and first beat, because a beat or a
 command that was waiting at a port when the reset came would otherwise be
-taken as the start of a block. A cost request held across a core reset is
-answered after the reset ends.
+taken as the start of a block. A cost request raised or held during a core
+reset is answered after the reset ends.
 
 A ring reset alone restores the ring registers to their reset values and
 drops the flit that the node holds, if any. The ring controller must reset
 the whole chain together, or treat an outstanding request as lost. Until the
 first snapshot after a ring reset arrives, status and counters read 0.
-After a core reset alone, they read the last snapshot taken before it until
-a new one arrives, within 12 ring cycles.
+After a core reset alone, they read the last snapshot taken before the
+reset acts, at most three core cycles after the pin falls, until a new one
+arrives, within 12 ring cycles of the core reset's release.
 
 The clamp flag of Revision B follows the same rules, because it is a field
 of the snapshot. A core reset clears the flag, and a ring reset does not.
@@ -496,13 +509,13 @@ Where requests meet
    * - window or source buffer refilled while read
      - cannot happen: ``win_tready`` and ``src_tready`` stay 0 until a buffer's block has issued its last read from it
    * - enable changed in mid-block
-     - the block finishes, and the next block waits while enable is 0
+     - the block finishes, and the next block waits while enable is 0, even when its inputs have all arrived
    * - status read during a snapshot
-     - returns the whole old or the whole new snapshot
+     - returns its register from the whole old or the whole new snapshot
    * - a core reset while the engine writes the table
      - a write issued in the two cycles while the reset is synchronized may complete, whole and at its own entry; no other entry changes
 
-An entry is valid from its block's result until the next command for the
-same CTU position is sent. The command sender must not send a command for a
+An entry is valid from the cycle in which its block's ``res_valid`` rises
+until the next command for the same CTU position is sent. The command sender must not send a command for a
 position until mode decision has read the entries that it needs from that
 position's previous block.
