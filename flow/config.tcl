@@ -84,6 +84,14 @@ set dont_use_exempt {HB*_ASAP7*}
 set core_utilization 0.52
 set spare_fraction 0.02
 set aspect_ratio 1.5
+# The core outline is held at the size that 52% starting utilization with
+# spares gave at 1.5:1 on whole row pairs and site pairs for the netlist of
+# the first layouts, 225.504 x 150.660 um (die 229.824 x 154.980 um): the
+# chip top reserves this outline, and the sign-off limit on die area is
+# taken from it. The floorplan reports the utilization that the current
+# netlist gives in it, and the own utilization check holds that to 52% in
+# whole percent, spares included.
+set core_outline {225.504 150.660}
 set region_density_limit 0.65
 set tap_distance 25
 set place_density 0.60

@@ -1,4 +1,4 @@
-# Floorplan: outline from the netlist, macros by the data flow, pins, taps
+# Floorplan: the held outline, macros by the data flow, pins, taps
 
 source flow/config.tcl
 source flow/place/scan_rules.tcl
@@ -39,12 +39,21 @@ if {[llength $macros] != 20} {
     error "expected 20 macros, found [llength $macros]"
 }
 
-# Core at the planned utilization and aspect ratio, on whole row pairs and placement sites
+# Core at the held outline (flow/config.tcl), which must lie on whole row
+# pairs and site pairs. The outline that the planned utilization and aspect
+# ratio would give for this netlist is reported beside it.
 set row_height 0.27
 set site_width 0.054
 set core_target [expr {($cell_area * (1.0 + $spare_fraction) + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect_ratio) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {round($core_target / $core_height / (2 * $site_width)) * 2 * $site_width}]
+set planned_height [expr {round(sqrt($core_target / $aspect_ratio) / (2 * $row_height)) * 2 * $row_height}]
+set planned_width [expr {round($core_target / $planned_height / (2 * $site_width)) * 2 * $site_width}]
+lassign $core_outline core_width core_height
+foreach {size pitch} [list $core_width [expr {2 * $site_width}] $core_height [expr {2 * $row_height}]] {
+    set steps [expr {$size / $pitch}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        error "core outline $core_outline is not on whole row pairs and site pairs"
+    }
+}
 
 # The margin is a whole number of rows and of 0.108 um M1 periods
 set margin 2.16
@@ -314,7 +323,8 @@ set report [open $report_dir/floorplan.txt w]
 puts $report "netlist cell area, scan flops counted, um2: [format %.1f $cell_area]"
 puts $report "spares at [expr {100 * $spare_fraction}]%, um2: [format %.1f [expr {$cell_area * $spare_fraction}]]"
 puts $report "macro area, um2: [format %.1f $macro_area]"
-puts $report "core, um: [format %.3f $core_width] x [format %.3f $core_height]"
+puts $report "core, um: [format %.3f $core_width] x [format %.3f $core_height] (held outline)"
+puts $report "core that [expr {round(100 * $core_utilization)}]% would give for this netlist, um: [format %.3f $planned_width] x [format %.3f $planned_height]"
 puts $report "die, um: [format %.3f $die_width] x [format %.3f $die_height]"
 puts $report "utilization: [format %.2f [expr {100 * ($cell_area * (1.0 + $spare_fraction) + $macro_area) / ($core_width * $core_height)}]]%"
 puts $report "aspect ratio: [format %.4f [expr {$core_width / $core_height}]]"
