@@ -189,7 +189,7 @@ Found while building
      - ABC's target is the usable part of the period, 700 ps.
      - ``runs/place_4.rst``.
    * - P6
-     - Four mutants survive the bench (mutant analysis of commit bf466ba with the testbench of the overlap check). The reset value of ``data_pending`` in ``source_buffer`` only causes one extra load of the source row register after reset, which every read request overwrites three cycles before its data is used. Window bank 5 written on the falling edge only shows if a bank is read and written at one address on one edge, which the interface's rules on where requests meet exclude, and no bench run has such a cycle in any bank. An inverted ``entry_valid``, ``h_sum_valid`` or ``h_valid`` term of ``interp_luma8``'s clock-gate enable closes the gate only in a cycle where that stage alone holds a segment, with the stages on both sides empty, which needs a run of a single 8-tap segment cycle. window_read sends each candidate's rows without a gap or a stall (32 or 46 segment cycles of one filter set), and a core reset clears the segment register and all four stage valids on one edge, so no shorter run reaches the stages. ``rate_space`` of ``rate_estimate`` stuck at 1 changes ``cand_take`` only when a candidate is offered while the two-entry rate queue still holds candidate n-2. Candidate n is offered only after candidate n-2's rows have ended (at least 32 cycles after n-3's), n-3's SATD follows its last row by exactly 13 cycles, and n-2 leaves the queue one cycle after that, or three cycles after it for a block's first candidate. So n-2 has left at least 16 cycles before n is offered. ``res_ready``, the enable and the input streams only delay a block's start, which adds slack. A fifth survivor, ``src_tready`` serving only one source buffer, cost 32 cycles a block and is now caught. A fifth survivor, ``src_tready`` serving only one source buffer, cost 32 cycles a block and is now caught.
+     - Four mutants survive the bench (mutant analysis of commit bf466ba with the testbench of the overlap check). The reset value of ``data_pending`` in ``source_buffer`` only causes one extra load of the source row register after reset, which every read request overwrites three cycles before its data is used. Window bank 5 written on the falling edge only shows if a bank is read and written at one address on one edge, which the interface's rules on where requests meet exclude, and no bench run has such a cycle in any bank. An inverted ``entry_valid``, ``h_sum_valid`` or ``h_valid`` term of ``interp_luma8``'s clock-gate enable closes the gate only in a cycle where that stage alone holds a segment, with the stages on both sides empty, which needs a run of a single 8-tap segment cycle. window_read sends each candidate's rows without a gap or a stall (32 or 46 segment cycles of one filter set), and a core reset clears the segment register and all four stage valids on one edge, so no shorter run reaches the stages. ``rate_space`` of ``rate_estimate`` stuck at 1 changes ``cand_take`` only when a candidate is offered while the two-entry rate queue still holds candidate n-2. Candidate n is offered only after candidate n-2's rows have ended (at least 32 cycles after n-3's), n-3's SATD follows its last row by exactly 13 cycles, and n-2 leaves the queue one cycle after that, or three cycles after it for a block's first candidate. So n-2 has left at least 16 cycles before n is offered. ``res_ready``, the enable and the input streams only delay a block's start, which adds slack. A fifth survivor, ``src_tready`` serving only one source buffer, cost 32 cycles a block and is now caught.
      - low
      - The ``test=workload`` run checks that the next block's command, window and source are all taken before the current block's result is sent, as the plan's overlap of blocks requires. The other four are argued above to change no port under any stimulus that the interface allows. These arguments rest on reading the RTL, with no formal proof. As evidence, an internal probe over the twelve bench runs and 40 more ``test=random`` seeds found at most one queue entry at each of the 1,944 offers of the bench runs (at least 18 cycles after candidate n-2 had left), no cycle in which one of the three middle stages held a segment alone, and 288 cycles as the shortest run of 8-tap segments. The five single-term inversions of the gate enable were each run against the bench. Inverting ``segment_taken`` or ``v_sum_valid`` closes the gate at the start or end of every run and fails 11 of the 12 runs, while the three middle terms pass all 12.
      - Sign-off's mutant analysis, 93% overall and 90% in control logic.

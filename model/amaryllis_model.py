@@ -126,6 +126,11 @@ def _taps(coefficients):
 
 def predict(window, x, y, filters):
     """16x16 prediction at window position (x, y) in quarter samples."""
+    return np.clip((intermediate(window, x, y, filters) + 8) >> 4, 0, SAMPLE_MAX)
+
+
+def intermediate(window, x, y, filters):
+    """P(i, j) of the 16x16 prediction, before its rounding and clip to 10 bits."""
     xi, fx = x >> 2, x & 3
     yi, fy = y >> 2, y & 3
     vertical_taps = _taps(filters[fy]) if fy else [(0, 1)]
@@ -148,15 +153,15 @@ def predict(window, x, y, filters):
 
     # vertical pass, P(i, j)
     if fy == 0:
-        intermediate = horizontal
+        vertical = horizontal
     else:
-        intermediate = np.zeros((BLOCK_SIZE, BLOCK_SIZE), dtype=np.int64)
+        vertical = np.zeros((BLOCK_SIZE, BLOCK_SIZE), dtype=np.int64)
         for shift, coefficient in vertical_taps:
             first = yi + shift - first_row
-            intermediate += coefficient * horizontal[first:first + BLOCK_SIZE]
-        intermediate >>= 6
+            vertical += coefficient * horizontal[first:first + BLOCK_SIZE]
+        vertical >>= 6
 
-    return np.clip((intermediate + 8) >> 4, 0, SAMPLE_MAX)
+    return vertical
 
 
 # Distortion

@@ -352,6 +352,81 @@ def filter_cases(rng, first_position):
                     break
             else:
                 raise RuntimeError(f"no exact {kind} match at precision {precision}, phases ({phase_x}, {phase_y})")
+    cases += peak_sum_cases(first_position + len(cases))
+    return cases
+
+
+# 8-tap sum at phases (2, 2) near the top of its range
+
+# The sign pattern gives the largest P of the 8-tap filter, 33247. With its rounding constant
+# the vertical sum then passes 2^21, so a 22-bit signed sum would wrap, and 32760 is the
+# lowest P at which it does.
+PEAK_SUM = 33247
+EDGE_SUM = 32760
+PEAK_SEED = 2202
+
+
+def sign_pattern():
+    """1023 where the two phase 2 taps have the same sign, 0 where they differ."""
+    taps = np.array(model.LUMA_8TAP[2])
+    return np.where(np.outer(taps, taps) > 0, model.SAMPLE_MAX, 0)
+
+
+def peak_sum_case(rng, position, start_x, start_y, target_x, target_y, row, column, wanted):
+    """An exact quarter match at (target_x, target_y) whose output (row, column) has P = wanted.
+    The sign pattern fills that sample's 8x8 support and a smooth texture the rest of the window."""
+    first_row = (target_y >> 2) + row - 3
+    first_column = (target_x >> 2) + column - 3
+    centre = (first_row + 3, first_column + 3)
+    for _ in range(200):
+        window = smooth_texture(rng)
+        window[first_row:first_row + 8, first_column:first_column + 8] = sign_pattern()
+        while model.intermediate(window, target_x, target_y, model.LUMA_8TAP)[row, column] > wanted:
+            window[centre] -= 1
+        source = model.predict(window, target_x, target_y, model.LUMA_8TAP)
+        pred_a = (4 * (target_x - model.window_offset(start_x)), 4 * (target_y - model.window_offset(start_y)))
+        command = model.Command(start_x, start_y, *pred_a, -8000, 8000, lam=0, position=position)
+        case = Case(f"exact quarter match at phases (2, 2), ({target_x}, {target_y}), with P = {wanted} at "
+                    f"output ({row}, {column}): sign pattern at window rows {first_row} to {first_row + 7}, "
+                    f"columns {first_column} to {first_column + 7}, centre sample {window[centre]}",
+                    command, window, source)
+        best = case.result.block_best[3].candidate
+        if exact_match(case, 3, 2, 2) and (best.x, best.y) == (target_x, target_y):
+            break
+    else:
+        raise RuntimeError(f"no smooth field makes ({target_x}, {target_y}) the quarter best")
+
+    support_sum = model.intermediate(window, target_x, target_y, model.LUMA_8TAP)[row, column]
+    assert support_sum == wanted, (case.note, support_sum)
+    assert source[row, column] == model.SAMPLE_MAX
+    assert case.result.block_best[3].cost == 0 and case.result_b.block_best[3].cost == 0
+    assert case.result_b.block_best[3].candidate.sequence == best.sequence
+    assert not any(case.result.clamps())
+    case.assert_unsaturated()
+    return case
+
+
+def peak_sum_cases(first_position):
+    # These blocks draw from a fixed generator of their own, so the shared one's sequence
+    # and every other case stay the same
+    rng = np.random.default_rng(PEAK_SEED)
+
+    # The four-sample centre lies half a sample from the target in each component, so the
+    # integer search ends next to it, the half search can reach it and the quarter search
+    # starts from it.
+    blocks = (
+        # start in the window x, y; target minus four-sample centre x, y; output row, column; P
+        (45, 83, 2, -2, 6, 9, EDGE_SUM),
+        (77, 58, -2, 2, 11, 4, PEAK_SUM),
+    )
+    cases = []
+    for window_x, window_y, offset_x, offset_y, row, column, wanted in blocks:
+        start_x = start_for(window_x, 6)
+        start_y = start_for(window_y, -9)
+        target_x = model.four_sample_centre(start_x) + offset_x
+        target_y = model.four_sample_centre(start_y) + offset_y
+        cases.append(peak_sum_case(rng, first_position + len(cases), start_x, start_y,
+                                   target_x, target_y, row, column, wanted))
     return cases
 
 
@@ -537,7 +612,8 @@ def main():
     write_cases(arguments.out / "table.hex", table_cases(rng, 48),
                 "Two blocks for one position and a neighbour in the same table banks")
     write_cases(arguments.out / "filters.hex", filter_cases(rng, 0),
-                "Exact matches at every phase of both filter sets on noise, extreme and checkerboard pictures")
+                "Exact matches at every phase of both filter sets on noise, extreme and checkerboard pictures, "
+                "and at 8-tap phases (2, 2) with P at 32760 and 33247")
     write_cases(arguments.out / "revision_b.hex", tie_break_cases(rng, 0),
                 "Revision B tie-break: equal costs with different rate terms in every precision, lambda 0, "
                 "equal rate terms, and lambda 5 and 0 back to back")

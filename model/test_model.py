@@ -84,6 +84,21 @@ def test_prediction_follows_the_formula_sample_by_sample():
                     assert prediction[i, j] == literal_prediction(window, x, y, filters, i, j)
 
 
+@pytest.mark.parametrize("lowered, expected", [(0, 33247), (78, 32760)])
+def test_eight_tap_sum_near_its_peak_predicts_1023(lowered, expected):
+    # 1023 under the phase 2 taps' equal signs and 0 under unequal ones gives the largest P,
+    # and one centre sample lowered by 78 gives the lowest P whose vertical sum with its
+    # rounding constant passes 2^21
+    taps = np.array(model.LUMA_8TAP[2])
+    window = flat(500, 48)
+    window[17:25, 20:28] = np.where(np.outer(taps, taps) > 0, 1023, 0)
+    window[20, 23] -= lowered
+    x, y = 4 * 18 + 2, 4 * 15 + 2
+    assert model.intermediate(window, x, y, model.LUMA_8TAP)[5, 5] == expected
+    assert model.predict(window, x, y, model.LUMA_8TAP)[5, 5] == 1023
+    assert literal_prediction(window, x, y, model.LUMA_8TAP, 5, 5) == 1023
+
+
 def test_flat_window_gives_zero_satd():
     result = run(model.Command(0, 0, 0, 0, 0, 0, lam=0, position=5))
     assert all(candidate.satd == [0, 0, 0, 0] for candidate in result.candidates)
