@@ -240,25 +240,25 @@ swapped for SDFH cells after the floorplan. There are 16 chains: 0 to 14 on
 Floorplan
 ---------
 
-The core is sized from the scan netlist, so it follows each synthesis. At
-commit 4b2adc8 the netlist has 10,779 um2 of standard cells once the flops
-are scan flops, and spares add 2% of that (216 um2). The 20 macros cover
-6,027 um2 (twelve window banks of 8.36 x 28.0 um, four source banks of
-6.08 x 16.8 um and four table banks of 16.72 x 42.0 um). At 52% utilization
-this needs 32,733 um2, which at 1.5:1 on the row and track grid is a core
-of 221.2 x 148.0 um (1.495:1), long side east-west. The die adds a margin
-of 2.16 um on each side, so it is 225.5 x 152.3 um. The hold buffers, the
-tree and the repair buffers are not in the 52% and come out of the free
-area.
+The core outline is held at 225.504 x 150.660 um (1.497:1), long side
+east-west, on the row and track grid, and the die adds a margin of 2.16 um
+on each side, so it is 229.824 x 154.980 um; this is the outline that the
+chip top reserves (``flow/config.tcl``). At the RTL freeze the netlist has
+11,463.3 um2 of standard cells once the flops are scan flops, and spares
+add 2% of that (229.3 um2). The 20 macros cover 6,026.5 um2 (twelve window
+banks of 8.36 x 28.0 um, four source banks of 6.08 x 16.8 um and four table
+banks of 16.72 x 42.0 um). Together they fill the core to 52.15%, the 52%
+starting utilization in whole percent. The hold buffers, the tree and the
+repair buffers are not in it and come out of the free area.
 
 Data flows from west to east, and the regions follow it. The band edges
-are drawn on a plan 197 um wide, which the floorplan script scales by 1.123
+are drawn on a plan 197 um wide, which the floorplan script scales by 1.145
 to the core. Each band must hold its units' cells in at most 65% of its free
 row area, so a band needs at least its planned cell area divided by 0.65.
 The first placement put the filters' 5,620 um2 into 7,378 um2 of free area
 (76%), so the filter band was widened west over the window array's empty
-east side, and the table band was narrowed. The figures below are those of
-the netlist at commit 4b2adc8 (``runs/place_3.rst``), in die coordinates.
+east side, and the table band was narrowed. The figures below are the
+floorplan report's for the netlist at the RTL freeze, in die coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -269,37 +269,37 @@ the netlist at commit 4b2adc8 (``runs/place_3.rst``), in die coordinates.
      - planned (um2)
      - region
    * - 0 to 14
-     - 2.2 to 17.9
-     - 2,228
-     - 872 (39%)
+     - 2.2 to 18.2
+     - 2,313
+     - 820 (35%)
      - input band with the command queue, window packer and source pipeline; ring node and reset synchronizers in the south-west corner
    * - 14 to 67
-     - 17.9 to 77.4
-     - 5,396
-     - 376 (7%)
+     - 18.2 to 78.9
+     - 5,724
+     - 400 (7%)
      - window bank array, ``search_control`` south of it
    * - 67 to 127
-     - 77.4 to 144.8
-     - 9,866
-     - 5,759 (58%)
+     - 78.9 to 147.5
+     - 10,247
+     - 6,401 (62%)
      - read alignment on the array's east side, the 8-tap set (north), the 6-tap set (south) and the shared history between them
    * - 127 to 160
-     - 144.8 to 181.8
-     - 4,959
-     - 2,721 (55%)
+     - 147.5 to 185.3
+     - 5,169
+     - 2,758 (53%)
      - residual and SATD, with the four source banks in a column on its east side facing west
    * - 160 to 197
-     - 181.8 to 223.3
-     - 2,977
-     - 1,043 (35%)
+     - 185.3 to 227.7
+     - 3,212
+     - 1,078 (34%)
      - the four table banks, ``rate_estimate`` and ``cost_compare`` north of them, ``result_out`` south
 
 The window array is six ping/pong pairs in three rows of two, flush with
 the north edge. In each pair the ping bank is mirrored (MY) and the pong
-bank is not (R0), so both face their pins into a shared channel of 13.0 um,
+bank is not (R0), so both face their pins into a shared channel of 13.6 um,
 which holds the write and address registers and the hold buffers of both.
 The rows are 4.32 um apart. The table banks stand in two columns of two,
-the west ones mirrored, with a central channel of 8.1 um for the table
+the west ones mirrored, with a central channel of 8.9 um for the table
 logic (the floorplan script stops below 7.0 um). Macros block M1 to M4, so their channels carry the pin escape, and
 M5 to M7 run over them. Soft blockages keep the placer out of the narrow
 gaps between macro rows, where the logic would have no routing.
@@ -532,8 +532,10 @@ threshold, from run signoff-3 on.
 RTL freeze
 ----------
 
-The RTL is frozen at commit bf466ba, with synthesis at commit 6d05d92
-(ABC aimed at 640 ps). From here on an RTL change needs a reason from a
+The RTL is frozen at commit f96d116, with synthesis at commit 6d05d92
+(ABC aimed at 640 ps). Its 8-tap vertical terms, carry-save tree and sum
+are 23 bits, since with its rounding constant the sum reaches 2,128,352 at
+phases (2, 2) (see ``interp_luma8``). From here on an RTL change needs a reason from a
 report, a review finding or a failing test. The last changes before the
 freeze came from placement: both filter sets keep a copy of the decoded
 phases for each column and cut their adder trees after four carry-save
@@ -552,16 +554,16 @@ The frozen netlist, counted with the hierarchy kept:
      - cells
      - flops
    * - ``interp_luma8``
-     - 25,724
-     - 1,646
+     - 26,190
+     - 1,678
    * - ``residual_satd``
-     - 16,678
+     - 16,862
      - 2,989
    * - ``interp_half6``
-     - 14,253
+     - 14,231
      - 1,104
    * - ``window_read``
-     - 7,111
+     - 7,116
      - 706
    * - ``filter_history``
      - 3,870
@@ -588,18 +590,21 @@ The frozen netlist, counted with the hierarchy kept:
      - 954
      - 197
    * - ``search_control``
-     - 934
+     - 939
      - 158
    * - ``ring_node``, ``ring_cdc``, wrappers
      - 491
      - 126
    * - total
-     - 82,255
-     - 11,004
+     - 82,893
+     - 11,036
 
-The flat netlist has 79,822 cells. With the flops swapped for scan flops
-its standard cells cover 11,414.9 um2, the 2% of spares adds 228.3 um2 and
-the 20 macros 6,026.5 um2. At 52% this needs a core of 225.5 x 150.7 um
-(1.497:1) and a die of 229.8 x 155.0 um. The spare stage places 2.5% of
+The flat netlist has 80,291 cells. With the flops swapped for scan flops
+its standard cells cover 11,463.3 um2, the 2% of spares adds 229.3 um2 and
+the 20 macros 6,026.5 um2. The core is held at 225.5 x 150.7 um (1.497:1),
+with a die of 229.8 x 155.0 um (35,618 um2, inside the 35,650 um2 limit),
+the outline that the chip top reserves. The netlist fills it to 52.15%
+with the planned spares, which is 52% in whole percent; 52.00% exactly
+would need a core 226.2 um wide and a die of 35,719 um2. The spare stage places 2.5% of
 the placed cell area (sized for the growth that the tree and repair bring),
 so the measured starting utilization with spares is a little above 52%.
