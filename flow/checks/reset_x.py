@@ -37,6 +37,9 @@ CELL_MODELS = [
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+    # tap, filler and decap cells as empty modules, for a netlist written
+    # from a placed database
+    "empty.v",
 ]
 FLAVOURS = ("L", "SL")
 
@@ -84,7 +87,8 @@ def cell_models(work):
         with open(source) as handle:
             text = handle.read()
         for flavour in FLAVOURS:
-            copy = os.path.join(work, "cells", name.replace("RVT", f"{flavour}VT"))
+            copy_name = name.replace("RVT", f"{flavour}VT") if "RVT" in name else f"{flavour}VT_{name}"
+            copy = os.path.join(work, "cells", copy_name)
             with open(copy, "w") as handle:
                 handle.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
             models.append(copy)
