@@ -149,6 +149,18 @@ set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 set cells_before_closing [llength [$block getInsts]]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set closing_cells [expr {[llength [$block getInsts]] - $cells_before_closing}]
+# The closing pass is blind to setup. In run signoff-6 it strung eleven
+# buffers on one long SATD select net (u_residual_satd's negate register to
+# its BUFx16f fanout buffer), which took setup at SS from +1.2 ps to
+# -399.5 ps. Setup and then hold are therefore repaired once more after it,
+# whenever it leaves setup below the margin.
+set after_closing [worst_slack -corner ss -max]
+set second_setup 0
+if {$closing_cells > 0 && $after_closing < $setup_margin} {
+    set second_setup 1
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+}
 set repaired [clock seconds]
 
 detailed_placement
@@ -171,6 +183,8 @@ puts $report "clock balance buffers added: $rebalance_buffers (steps $rebalance_
 puts $report "hold cells added: $hold_cells (margin $hold_margin ps)"
 puts $report "setup margin: $setup_margin ps, slew and load margin: $slew_margin%"
 puts $report "cells added by the closing slew repair: $closing_cells"
+puts $report "setup at SS after the closing slew repair: [format %.1f $after_closing] ps,\
+    [expr {$second_setup ? "setup and hold repaired again" : "no second repair"}]"
 puts $report "before repair: setup ss wns [format %.1f [lindex $before 0]] tns [format %.1f [lindex $before 1]],\
     hold ff wns [format %.1f [lindex $before 2]] tns [format %.1f [lindex $before 3]]"
 puts $report "after repair: setup ss wns [format %.1f [worst_slack -corner ss -max]] tns [format %.1f [total_negative_slack -corner ss -max]],\
