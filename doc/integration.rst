@@ -8,7 +8,10 @@ through its M9 straps. Revision A and Revision B have the same outline,
 pins and power grid, so these notes serve both, and the last section lists
 what Revision B changes. What the ports and registers do is specified in
 the interface document. This note gives what the chip team needs to place,
-clock, power and test the block.
+clock, power and test the block. Its figures come from the layouts of
+release 1.0, whose RTL predates the mend of the 8-tap vertical sum (the
+release notes' known issue). The mended RTL keeps the outline, the pins
+and the power grid; its layout is not finished.
 
 Pins
 ----
@@ -24,8 +27,8 @@ range.
 
 The ranges below are pin centres in die coordinates, with the origin at
 the south-west corner, as the floorplan stage of run signoff-2 placed them.
-The floorplan script derives them from the core size, which follows the
-frozen netlist, and Revision B keeps every pin where it is.
+The floorplan script derives them from the core outline, which it holds
+at 225.504 x 150.660 um, and Revision B keeps every pin where it is.
 
 .. list-table::
    :header-rows: 1
@@ -628,8 +631,11 @@ those nets in place, and its new vias stand inside their pins' M1. A
 repair after the route lengthens the rerouted nets' M2 where it ended
 diagonally too near a neighbour (run eco-b-10). Revision B is not signed
 off: ``doc/release.rst`` gives its open items. The spare
-flops that take the new registers keep their clock, scan enable and scan
-input, so the chains keep their order and lengths. The netlist and the
+flops that take the new registers keep their clock, scan enable, scan
+input and chain output and are renamed after the registers, so the chains
+keep their order and lengths under the new names; ``make signoff-b``
+checks that with a shift simulation of every chain of Revision B's final
+database, which has not yet run on a Revision B database. The netlist and the
 timing views are written again from Revision B's database with
 ``make views VIEWS_LEVEL=amaryllis_b``, and the top must be timed again
 with them.

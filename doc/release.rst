@@ -27,6 +27,27 @@ sign-off there leaves only the 'tool:' row open, and ``make eco-b`` from
 the start with the repair gives the same database byte for byte. That is
 not part of 1.0: no clean ``make signoff`` has been made at that commit.
 
+Known issue
+-----------
+
+In release 1.0 the 8-tap set's vertical sum is 22 bits wide. With its
+rounding constant it reaches 2,128,352 at phases (2, 2), beyond the 22-bit
+signed range, so where P lies from 32,760 to 33,247 (a 0/1023 pattern
+under an 8-tap support at quarter phases (2, 2)) the prediction is 0
+instead of 1023. That quarter candidate's SATD, its table entry and, in
+other content, the best quarter vector can then be wrong; the other
+precisions and phases are right. Commit f96d116 widens the sum to 23 bits,
+and the bench's filters run tests both edges of the range. No release
+carries the mend yet: its layout (run signoff-6, ``runs/signoff_6.rst``)
+is not finished, and Revision B has not been built on it.
+
+After 1.0, ``make signoff-b`` also runs Revision B's own scripts on its
+final database: the scan shift simulation through every chain, the
+four-state reset simulation of its final netlist, and a check that the
+frozen exception names exactly the flops that the ECO renames, with its
+negative test. In 1.0 it ran the GDS comparison alone, and Revision B's
+exception then named every spare flop (``spare_*_SDFHx1_*``).
+
 Levels
 ------
 
@@ -128,13 +149,22 @@ gives what each key holds.
    * - ``gds_layers``
      - ``make own-gds_layers``
      - ``amaryllis_b`` against ``amaryllis``
+   * - ``scan_chains`` (after 1.0)
+     - ``make own-scan_chains-b``
+     - ``amaryllis_b``
+   * - ``reset_x`` (after 1.0)
+     - ``make own-reset_x-netlist-b``
+     - ``amaryllis_b``, final netlist
+   * - ``frozen_except`` (after 1.0)
+     - ``make own-frozen_except``, ``make own-negative-frozen_except``
+     - ``amaryllis_b`` against ``amaryllis``
    * - ``view_pins``
      - ``make views-pins``
      - both
 
 Revision B keeps Revision A's cells, placement and chains, so Revision A's
-chain, SLVT and utilization figures stand for it once the frozen check
-passes on its routed database. Its spare share drops by the spares that
+SLVT and utilization figures stand for it once the frozen check passes on
+its routed database; in 1.0 its chains were not simulated. Its spare share drops by the spares that
 the ECO uses.
 
 Figures

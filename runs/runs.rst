@@ -363,6 +363,16 @@ macros excluded.
      - 0 (A); B as eco-b-9
      - 13,017
      - ``release_1.rst``
+   * - signoff-6
+     - fbfcda5 (empty build folder), 9586556 from global route
+     - the RTL with the 23-bit 8-tap sum: detailed route and the timing ECO's repair; the ECO's route, GDS and sign-off not finished
+     - -20.2 routed and extracted, +2.5 after the ECO's repair (its view); -45.9 at global route
+     - -0.09 routed
+     - -25.1 routed, +2.3 after the ECO's repair
+     - 0
+     - 0 (detailed route)
+     - 13,153 at global route
+     - ``signoff_6.rst``
 
 Added cells of the routed runs
 ------------------------------

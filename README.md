@@ -17,7 +17,8 @@ covers each.
 
 ![routed layout](runs/signoff_5.png)
 
-The picture is the routed design of run signoff-5, after its timing ECO:
+The picture is the routed design of run signoff-5 (release 1.0), after its
+timing ECO:
 twelve window banks in the west, the four source banks in a column and the
 four table banks in the east, and the filters and SATD between them. Its
 congestion map after global routing is `runs/signoff_4_congestion.png`
@@ -25,6 +26,14 @@ congestion map after global routing is `runs/signoff_4_congestion.png`
 maps are `runs/signoff_5_drop_vdd.png` and `runs/signoff_5_drop_vss.png`.
 
 ## Targets and results
+
+The RTL changed after release 1.0: commit f96d116 widens the 8-tap set's
+vertical sum to 23 bits, which 1.0 wrapped at phases (2, 2) for P from
+32,760 to 33,247, giving a prediction of 0 instead of 1023 (the known
+issue in `doc/release.rst`). The mended RTL's layout, run signoff-6
+(`runs/signoff_6.rst`, commits fbfcda5 and 9586556), is not finished; its
+figures so far are in the second table. The first table is release 1.0's,
+of the RTL before the mend.
 
 Figures come from the runs in `runs/`, and the run table
 (`runs/runs.rst`) gives the commit of each. Run signoff-5
@@ -73,29 +82,80 @@ Misses are in bold. Paths through the macros rest on their typical-only
 timing views and are estimates. The tree's figures are read with the
 timing view's 5% late derate.
 
+The mended RTL (commit f96d116), run signoff-6 so far:
+
+| target | specification | measured | where |
+|---|---|---|---|
+| throughput, cycles between results | at most 1,700 | 1,394 | bench `test=workload`, `make assertions` |
+| instances | about 50,000 (estimate), ceiling 100,000 | 80,291 synthesized | synthesis |
+| starting utilization, spares included | 52% | 52.40% (core held at 225.5 x 150.7 um) | own check after the spare stage |
+| die area | at most 35,650 um2 | 35,618 um2 (229.824 x 154.980 um) | floorplan |
+| core clock at SS, placed | WNS at least -42 ps | -3.7 ps | detailed placement |
+| setup at SS, global route | the closure plan's 20 ps margin | **-45.9 ps** (-399.5 ps before a second repair) | global route, stage report |
+| clock insertion, flop skew at SS, global route | 350 ps, 60 ps (routed) | **401.1**, **77.0** ps (signoff-4 read 402.9 and 70.6 here, 364.4 and 73.5 routed) | own check on the stage's parasitics |
+| setup at SS, routed | slack at least 0 | **-20.2 ps** routed and extracted, +2.5 ps after the timing ECO's repair (its view; its route unfinished) | timing ECO |
+| hold at FF, routed | slack at least 0 | **-25.1 ps** routed and extracted, +2.3 ps after the timing ECO's repair (its view) | timing ECO |
+| routing | clean | 0 violations after the detailed route | detailed route |
+
 ## What is closed and what is open
+
+This README's figures come from commit 9586556 and earlier: runs
+signoff-6 (commits fbfcda5 and 9586556, not finished), signoff-5 (commit
+be3f85f), eco-b-8 (commit d5f25b3), eco-b-9 (commit a0c2bcf), eco-b-10
+(commit fc1f759) and release-1 (commit db608b4).
 
 Release 1.0 (`doc/release.rst`) is commit db608b4 as run release-1 built
 and judged it from a clean checkout: Revision A signed off with every own
 check passed, Revision B open only on the items that `signoff/pending`
-lists, with both levels' views and the notes. Commit fc1f759 and later add
-Revision B's corner-spacing repair (run eco-b-10), which closes B's corner
-markers but is not yet in a clean `make signoff`. The figures below come
-from runs signoff-5 (commit be3f85f), eco-b-8 (commit d5f25b3), eco-b-9
-(commit a0c2bcf), eco-b-10 (commit fc1f759) and release-1 (commit
-db608b4).
+lists, with both levels' views and the notes. Its RTL has the known issue
+of the 8-tap vertical sum, mended at commit f96d116. Commit fc1f759 and
+later add Revision B's corner-spacing repair (run eco-b-10), which closes
+B's corner markers but is not yet in a clean `make signoff`.
 
-Closed: the RTL of every unit is frozen at commit bf466ba (`doc/plan.rst`,
+Closed: the RTL of every unit is frozen at commit f96d116 (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose runs pass on
-the RTL and on the synthesized and final netlists. Revision B's RTL is a
-patch on it (`eco/revision_b.patch`, `make rtl-b`), and its own bench runs
-(`make bench-b`) pass on it. Synthesis, the floorplan, the scan swap, the
-power grid, placement, spares and scan stitching, the clock trees, global
-and detailed routing, the timing ECO, fill and GDS run from make, and
-`make signoff` runs the command and the own checks on both levels. CI holds
-the placed and stitched design to the floorplan, scan, macro, supply and
-constraint checks, runs the early sign-off, and shows every own check
-failing on a damaged input.
+the RTL with its assertions on; the bench's filters run holds the 8-tap
+sum at both edges of the range that 1.0 wrapped. The synthesized and final
+netlists of release 1.0 passed the same runs; those of the mended RTL have
+not been simulated yet. Revision B's RTL is a patch on it
+(`eco/revision_b.patch`, `make rtl-b`), and its own bench runs pass on it
+with its assertions on (`make assertions-b`). The core outline is held at
+release 1.0's 225.504 x 150.660 um, inside the die-area limit, which the
+mended netlist fills to 52.40% with spares. Synthesis, the floorplan, the
+scan swap, the power grid, placement, spares and scan stitching, the clock
+trees, global and detailed routing, the timing ECO, fill and GDS run from
+make, and `make signoff` runs the command and the own checks on both
+levels; for Revision B these are now the scan shift simulation of every
+chain, the four-state reset simulation of its final netlist, the check
+that the frozen exception names exactly the flops that the ECO renames,
+and the GDS comparison. CI holds the placed and stitched design to the
+floorplan, scan, macro, supply and constraint checks, runs the early
+sign-off, and shows every own check failing on a damaged input.
+
+Open on the mended RTL:
+
+* Run signoff-6 is not finished: its timing ECO's incremental route, the
+  final stage, the GDS, the sign-off command and the own scripts have not
+  run to the end. At global route the closing slew repair strung buffers
+  through the loads of one SATD select net and took setup at SS to
+  -399.5 ps; the second setup repair after it (commit 9586556) reached
+  -45.9 ps, because it keeps the chain. Routed and extracted the path read
+  -20.2 ps, and the timing ECO's sizing took it to +2.5 ps in its view.
+  Rewiring the chain's buffers as one level of buffers took that path to
+  +3.9 ps on the placement estimate, but the repair after it stopped with
+  EST-0104 in the stage's routing session, so that rewiring is not in the
+  flow.
+* The clock tree read 401.1 ps of insertion and 77.0 ps of flop skew at SS
+  at global route, as release 1.0's layout did at that point; the routed
+  figures are to come.
+* Revision B has not been built on the mended RTL's layout, so its own
+  scripts in `make signoff-b` have not run on a Revision B database, and
+  `signoff/amaryllis_b.toml` still excepts every spare flop
+  (`spare_*_SDFHx1_*`) from the frozen comparison, not only those that the
+  ECO renames, a list that the own check `frozen_except` rejects by its
+  definition.
+
+Release 1.0's levels:
 
 Revision A (`amaryllis`) is signed off: in run signoff-5,
 `signoff run signoff/amaryllis.toml --release` ended SIGNOFF PASS, and
@@ -187,7 +247,7 @@ does not contain. Only its verdict SIGNOFF PASS counts as signed off.
     make gds            # clock trees, routing, the timing ECO, fill, final.odb and final.gds
     make signoff-a      # Revision A to GDS, then signoff run in full and the own checks
     make eco-b          # Revision B: spare rewiring on A's final database, build/amaryllis_b/final.gds
-    make signoff-b      # Revision B's ECO, signoff run on amaryllis_b and the GDS comparison below V1
+    make signoff-b      # Revision B's ECO, signoff run on amaryllis_b, then B's own scripts (chains, reset X, frozen exception, GDS below V1)
     make signoff        # both of the above
     make views          # hand-off views of a level (VIEWS_LEVEL=amaryllis_b for Revision B)
     make bench-b        # Revision B's bench runs on B's RTL
@@ -232,4 +292,7 @@ that is not met stands in `signoff/pending` under its own name.
 | `slvt_share` | `make own-slvt_share` | SLVT cells are at most 25% of the cells |
 | `utilization` | `make own-utilization` | the scan netlist, spares and macros fill 52% of the core, at 1.5:1 |
 | `gds_layers` | `make own-gds_layers` | Revision B's GDS equals Revision A's on M1 and every layer below V1 (an XOR finds nothing) |
+| `scan_chains` (B) | `make own-scan_chains-b` | the shift simulation on Revision B's final database, with A's chains under the names that B's ECO gives its spare flops (`flow/eco_b_chains.py`) |
+| `reset_x` (B) | `make own-reset_x-netlist-b` | the four-state reset simulation of Revision B's final netlist |
+| `frozen_except` | `make own-frozen_except` | Revision B's frozen exception matches exactly the flops that B's ECO renames, under their A and B names, and no other instance (negative: `make own-negative-frozen_except`, the exception widened to every spare flop) |
 | `view_pins` | `make views-pins` | the LEF, the Liberty models and the netlist name the same ports with the same directions and widths |
