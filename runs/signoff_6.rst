@@ -37,7 +37,11 @@ has two new blocks, a 0/1023 sign pattern under one 8-tap support at
 phases (2, 2) with P at 32,760 and at 33,247: on the RTL before the mend
 both blocks report a quarter cost of 16,368 against 0 and a wrong table
 entry, and on the mended RTL every bench run of both revisions passes with
-the RTL's assertions on.
+the RTL's assertions on. The sign-off command's function checks on the
+mended RTL (``make function``) pass: bench 16 of 16, coverage 99.8% of
+lines and 99.4% of branches, mutants 93% (28 of 30) and 90% of the control
+mutants (18 of 20), with the four survivors that ``doc/design_review.rst``
+argues in row P6.
 
 The run is ``make signoff-a THREADS=8 ROUTE_THREADS=12
 SIGNOFF_ARGS=--record`` in an empty build folder, from synthesis at

@@ -115,7 +115,8 @@ B's corner markers but is not yet in a clean `make signoff`.
 Closed: the RTL of every unit is frozen at commit f96d116 (`doc/plan.rst`,
 RTL freeze), with the reference model and the testbench, whose runs pass on
 the RTL with its assertions on; the bench's filters run holds the 8-tap
-sum at both edges of the range that 1.0 wrapped. The synthesized and final
+sum at both edges of the range that 1.0 wrapped, and the sign-off
+command's bench, coverage and mutant checks pass on it (run signoff-6). The synthesized and final
 netlists of release 1.0 passed the same runs; those of the mended RTL have
 not been simulated yet. Revision B's RTL is a patch on it
 (`eco/revision_b.patch`, `make rtl-b`), and its own bench runs pass on it
