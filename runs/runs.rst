@@ -365,13 +365,13 @@ macros excluded.
      - ``release_1.rst``
    * - signoff-6
      - fbfcda5 (empty build folder), 9586556 from global route
-     - the RTL with the 23-bit 8-tap sum: detailed route and the timing ECO's repair; the ECO's route, GDS and sign-off not finished
-     - -20.2 routed and extracted, +2.5 after the ECO's repair (its view); -45.9 at global route
-     - -0.09 routed
-     - -25.1 routed, +2.3 after the ECO's repair
+     - the RTL with the 23-bit 8-tap sum: GDS; sign-off not run
+     - -97.9 at the final stage (-45.9 at global route)
+     - -0.14
+     - +12.7 at SS at the final stage
      - 0
-     - 0 (detailed route)
-     - 13,153 at global route
+     - 0 (detailed route and the ECO's route)
+     - 13,005
      - ``signoff_6.rst``
 
 Added cells of the routed runs

@@ -134,11 +134,23 @@ Detailed routing ended with 0 violations in 4,896 s at twelve threads
 parasitics, setup at SS read -20.2 ps on the chain's path (10 endpoints)
 and hold at FF -25.1 ps (95 endpoints). The ECO's repair added 2 slew
 buffers and 1 hold buffer and resized 3 cells with 24 pin swaps, which
-took setup at SS to +2.5 ps and hold at FF to +2.3 ps in its view; the
-chain stays in the layout, and its path is the worst at SS. The
-incremental route of the ECO was still in its first pass (779 violations
-at 80%) after 28 minutes, when this record was written.
+took setup at SS to +2.5 ps and hold at FF to +2.3 ps in its repair view;
+the chain stays in the layout. The ECO's report (``reports/eco.txt``)
+reads setup at SS -53.7 ps and hold at FF -4.9 ps at its start, across the
+loaded corners. It split two clock leaves over 60 ps of clock pin slew (a
+window read leaf at 72.4 ps and an ``interp_luma8`` leaf at 65.2 ps), added
+2 cells in its slew repair, 80 hold cells and 8 delay cells, and routed 183
+nets again with 0 violations at the first attempt (4,180 s at twelve
+threads). The final stage (107 s) and the GDS (7 s) followed; the routed
+picture is ``signoff_6.png``.
 
-Not run in this session: the rest of the ECO's route, the final stage, the
-GDS, the sign-off command and the own scripts on this layout, and
-Revision B's ECO on it.
+At the final stage's parasitics, setup at SS reads **-97.9 ps** on 7
+endpoints and hold at SS +12.7 ps (``flow/stage_timing.tcl``). The worst
+path runs from ``src_tdata[103]`` to a source bank's write data register:
+the ECO's slew repair put an ``HB1xp67`` delay cell in as a wire buffer
+(``wire42697``), whose output slew is 565.7 ps and delay 280.6 ps. The
+delay cells are open to every repair because the hold repair at the macro
+pins needs them; the slew repair should not take them.
+
+Not run in this session: the sign-off command and the own scripts on this
+layout (stopped when the session ended), and Revision B's ECO on it.

@@ -93,14 +93,13 @@ The mended RTL (commit f96d116), run signoff-6 so far:
 | core clock at SS, placed | WNS at least -42 ps | -3.7 ps | detailed placement |
 | setup at SS, global route | the closure plan's 20 ps margin | **-45.9 ps** (-399.5 ps before a second repair) | global route, stage report |
 | clock insertion, flop skew at SS, global route | 350 ps, 60 ps (routed) | **401.1**, **77.0** ps (signoff-4 read 402.9 and 70.6 here, 364.4 and 73.5 routed) | own check on the stage's parasitics |
-| setup at SS, routed | slack at least 0 | **-20.2 ps** routed and extracted, +2.5 ps after the timing ECO's repair (its view; its route unfinished) | timing ECO |
-| hold at FF, routed | slack at least 0 | **-25.1 ps** routed and extracted, +2.3 ps after the timing ECO's repair (its view) | timing ECO |
-| routing | clean | 0 violations after the detailed route | detailed route |
+| setup at SS, routed | slack at least 0 | **-97.9 ps** on 7 endpoints at the final stage (a delay cell that the ECO's slew repair used as a wire buffer on `src_tdata` paths) | final stage's timing |
+| routing | clean | 0 violations after the detailed route and after the timing ECO's route | detailed route, timing ECO |
 
 ## What is closed and what is open
 
 This README's figures come from commit 9586556 and earlier: runs
-signoff-6 (commits fbfcda5 and 9586556, not finished), signoff-5 (commit
+signoff-6 (commits fbfcda5 and 9586556, to its GDS), signoff-5 (commit
 be3f85f), eco-b-8 (commit d5f25b3), eco-b-9 (commit a0c2bcf), eco-b-10
 (commit fc1f759) and release-1 (commit db608b4).
 
@@ -135,9 +134,10 @@ sign-off, and shows every own check failing on a damaged input.
 
 Open on the mended RTL:
 
-* Run signoff-6 is not finished: its timing ECO's incremental route, the
-  final stage, the GDS, the sign-off command and the own scripts have not
-  run to the end. At global route the closing slew repair strung buffers
+* Run signoff-6 reached its GDS, but the sign-off command and the own
+  scripts have not run on it. At the final stage setup at SS reads
+  -97.9 ps on 7 endpoints: the timing ECO's slew repair took an `HB1xp67`
+  delay cell as a wire buffer on a `src_tdata` path (565.7 ps of slew). At global route the closing slew repair strung buffers
   through the loads of one SATD select net and took setup at SS to
   -399.5 ps; the second setup repair after it (commit 9586556) reached
   -45.9 ps, because it keeps the chain. Routed and extracted the path read
