@@ -31,7 +31,7 @@ The RTL changed after release 1.0: commit f96d116 widens the 8-tap set's
 vertical sum to 23 bits, which 1.0 wrapped at phases (2, 2) for P from
 32,760 to 33,247, giving a prediction of 0 instead of 1023 (the known
 issue in `doc/release.rst`). The mended RTL's layout, run signoff-6
-(`runs/signoff_6.rst`, commits fbfcda5 and 9586556), is not finished; its
+(`runs/signoff_6.rst`, commits fbfcda5 and 9586556), has reached its GDS and is not signed off; its
 figures so far are in the second table. The first table is release 1.0's,
 of the RTL before the mend.
 
