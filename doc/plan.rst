@@ -553,6 +553,25 @@ They took the placed WNS at SS from -155 ps to -49 ps, and the SATD bundle
 now comes 11 cycles after a candidate's last segment. The worst block takes
 1,394 cycles in the workload run.
 
+One change followed the freeze, on a sign-off report. The registered arrays
+of ``residual_satd`` (``first_level_c6``, ``row_transform_c7``, ``bank``,
+``group_sum_c9``, ``group_sum_c10``) and ``filter_history``'s ``stage`` were
+unpacked arrays, which Yosys reads as memories. Synthesis then merges their
+words into wider ones, and its registers take their names from the merged
+words (``group_sum_c9[0][k]``, 144 bits a word, in the netlist at the
+freeze). How far the words merge depends on logic elsewhere in the design:
+the same ``residual_satd`` text read with Revision A's units gave two words
+of 144 bits, with Revision B's four changed units sixteen of 18, and with
+only B's tie-break or only B's clamp flag four of 72. Sign-off's rtl check
+pairs registers by name, so on Revision B it found 101 RTL registers and 82
+netlist registers without a partner and failed on 687 registers, while
+Revision A passed. The arrays are now packed vectors, which no reading
+infers as a memory, so every register keeps the array's own name and bit
+index in the RTL, in synthesis and in both revisions. ``make same-function``
+proves both modules equal to their text before the change (a Yosys miter of
+the two versions and ABC's ``dprove`` from the all-zero state), and its
+negative shows it failing on a history that loads on the wrong valid.
+
 The frozen netlist, counted with the hierarchy kept:
 
 .. list-table::

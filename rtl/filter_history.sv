@@ -40,7 +40,7 @@ module filter_history #(
         .gated_clk (gated_clk)
     );
 
-    logic [WIDTH-1:0] stage [STAGES];
+    logic [STAGES-1:0][WIDTH-1:0] stage;
 
     always_ff @(posedge gated_clk) begin
         stage[0] <= half_valid ? half_data : luma_data;

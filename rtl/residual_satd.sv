@@ -204,7 +204,7 @@ module residual_satd #(
     logic [FILTER_COLUMNS*10-1:0] pred_c5;
     logic signed [10:0]           residual [FILTER_COLUMNS];
     logic signed [11:0]           first_level [FILTER_COLUMNS];
-    logic signed [11:0]           first_level_c6 [FILTER_COLUMNS];
+    logic [FILTER_COLUMNS-1:0][11:0] first_level_c6;
 
     assign pred_c5 = set_c5 ? half_pred : luma_pred;
 
@@ -250,7 +250,7 @@ module residual_satd #(
         end
     end
 
-    logic signed [ROW_WIDTH-1:0] row_transform_c7 [FILTER_COLUMNS];
+    logic [FILTER_COLUMNS-1:0][ROW_WIDTH-1:0] row_transform_c7;
 
     always_ff @(posedge gated_clk) begin
         for (int column = 0; column < FILTER_COLUMNS; column++) begin
@@ -260,7 +260,7 @@ module residual_satd #(
 
     // column accumulation
     // bank 0 takes the newest slice, bank PARTS-1 returns to the adders
-    logic signed [16:0] bank [PARTS][64];
+    logic [PARTS-1:0][63:0][16:0] bank;
     logic               first_row_c6;
     logic [2:0]         slice_offset_c6;
     logic [63:0]        negate_c7;
@@ -288,7 +288,7 @@ module residual_satd #(
             logic signed [16:0] term;
 
             assign negate = negate_c7[m*8+k];
-            assign term = 17'(row_transform_c7[k % FILTER_COLUMNS]) ^ {17{negate}};
+            assign term = 17'($signed(row_transform_c7[k % FILTER_COLUMNS])) ^ {17{negate}};
 
             always_ff @(posedge gated_clk) begin
                 bank[0][m*8+k] <= bank[PARTS-1][m*8+k] + term;
@@ -328,9 +328,9 @@ module residual_satd #(
     // A sum of four has room for three, so the fourth sign of each group
     // goes on to the next level. No partial sum can exceed 523776, the bound
     // of sum |C| for 10-bit residuals, so 19 bits hold every level.
-    logic [17:0] group_sum_c9 [16];
+    logic [15:0][17:0] group_sum_c9;
     logic [15:0] group_left_c9;
-    logic [18:0] group_sum_c10 [4];
+    logic [3:0][18:0] group_sum_c10;
     logic [3:0]  group_left_c10;
     logic [16:0] quad_satd_c11;
 
