@@ -445,11 +445,11 @@ foreach load $eco_tie_loads {
 # reset tree carries no such copy.
 # Where synthesis keeps no net for the x select of either edge, the two
 # edges' selects are taken apart, and the y selects are joined likewise.
-set clamp_y_low [find_net $eco_point(clamp_y_low)]
 set clamp_y_high_n [find_net $eco_point(clamp_y_high_n)]
 set strobe [find_net $eco_point(strobe)]
 if {$eco_point(clamp_x_n) ne ""} {
     set clamp_x_n [find_net $eco_point(clamp_x_n)]
+    set clamp_y_low [find_net $eco_point(clamp_y_low)]
     set select_drivers [list [driver_of $clamp_x_n] [driver_of $clamp_y_high_n]]
 } else {
     set clamp_x_low_n [find_net $eco_point(clamp_x_low_n)]
@@ -516,9 +516,27 @@ attach $copy D [gate AND2x2 eco_b_snap_clamp_d $rx $ry [list A $copied B $ring_r
 # Status bit 1 reads the copy on an access to address 0x02
 set status_reg [find_inst "ring_out_data\\\[1\\\]_reg"]
 lassign [centre $status_reg] bx by
-set status_select [gate NOR2x1 eco_b_status_clamp $bx $by \
-    [list A [find_net $eco_point(ring_address2_n)] B $copy_n]]
-set status_term [gate AND2x2 eco_b_status_access $bx $by [list A $status_select B [find_net $eco_point(ring_access)]]]
+# The address decode is taken inverted where synthesis keeps it so, else as
+# it is, else from its upper six bits' zero test and the two low bits.
+set access [find_net $eco_point(ring_access)]
+if {$eco_point(ring_address2_n) ne ""} {
+    set status_select [gate NOR2x1 eco_b_status_clamp $bx $by \
+        [list A [find_net $eco_point(ring_address2_n)] B $copy_n]]
+    set status_term [gate AND2x2 eco_b_status_access $bx $by [list A $status_select B $access]]
+} elseif {$eco_point(ring_address2) ne ""} {
+    set status_access_n [gate NAND2x1 eco_b_status_access $bx $by \
+        [list A [find_net $eco_point(ring_address2)] B $access]]
+    set status_term [gate NOR2x1 eco_b_status_clamp $bx $by [list A $status_access_n B $copy_n]]
+} else {
+    # !(upper bits not zero | bit 0 | !(bit 1 & access) | !copy), from the
+    # spare kinds, which hold no three-input gate
+    set status_address_n [gate OR2x2 eco_b_status_address $bx $by \
+        [list A [find_net $eco_point(ring_address_high_zero_n)] B [find_net $eco_point(ring_address16)]]]
+    set status_access_n [gate NAND2x1 eco_b_status_access $bx $by \
+        [list A [find_net $eco_point(ring_address17)] B $access]]
+    set status_idle [gate OR2x2 eco_b_status_idle $bx $by [list A $status_access_n B $copy_n]]
+    set status_term [gate NOR2x1 eco_b_status_clamp $bx $by [list A $status_address_n B $status_idle]]
+}
 set status_d_old [[$status_reg findITerm D] getNet]
 attach $status_reg D [gate OR2x2 eco_b_status_bit1 $bx $by [list A $status_d_old B $status_term]]
 
