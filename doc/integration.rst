@@ -9,9 +9,12 @@ pins and power grid, so these notes serve both, and the last section lists
 what Revision B changes. What the ports and registers do is specified in
 the interface document. This note gives what the chip team needs to place,
 clock, power and test the block. Its figures come from the layout of the
-current RTL, with the 23-bit 8-tap vertical sum: run signoff-7 for
-Revision A and run eco-b-11 for Revision B. That layout keeps release
-1.0's outline, pins and power grid.
+RTL at commit 7b6c4a7, with the 23-bit 8-tap vertical sum: run signoff-7
+for Revision A and run eco-b-12 for Revision B. That layout keeps release
+1.0's outline, pins and power grid. The current RTL (commit 4c775eb) writes
+the SATD's and the filter history's registered arrays as packed vectors,
+with the same function, ports and constraints; its netlist has no layout
+yet, so no figure here is of it.
 
 Pins
 ----

@@ -519,15 +519,19 @@ mappings, and the equivalence check judges the result):
    * - status bit 1 on a read of 0x02
      -
      -
-     - 3
+     - 3 or 5
      - 0
 
-On the current layout (run eco-b-12) that is 20 gates and 31 flops for the
-tie-break and 12 gates and 3 flops for the flag, within the
-specification's 30 gates for each change. The netlist of the current RTL
-keeps the x selects of the two window edges apart, so the flag's set term
-takes two NAND2 cells; the ``back_lambda[0]`` flop lies about 110 um from
-the other nine, so its tap goes through a spare buffer beside it. All
+On run signoff-7's layout (run eco-b-12) that is 20 gates and 31 flops for
+the tie-break and 12 gates and 3 flops for the flag, within the
+specification's 30 gates for each change. That netlist keeps the x selects
+of the two window edges apart, so the flag's set term takes two NAND2
+cells; its ``back_lambda[0]`` flop lies about 110 um from the other nine,
+so its tap goes through a spare buffer beside it. The netlist of the
+packed arrays (commit 4c775eb) also keeps no net for the status address
+decode, only the zero test of address bits 7 to 2, so the status term
+takes an OR2, a NAND2, an OR2 and a NOR2 where the decode took a NOR2 and
+an AND2: 14 gates and 3 flops for the flag (run rtl-names-1, edits alone). All
 flops sit on their clock's free-running leaves, where the spare flops were
 placed. The tie key takes six flops a bit because it starts the compare's
 carry chain. Each tracker's compare gets its own copy near it, and one more
@@ -553,24 +557,18 @@ They took the placed WNS at SS from -155 ps to -49 ps, and the SATD bundle
 now comes 11 cycles after a candidate's last segment. The worst block takes
 1,394 cycles in the workload run.
 
-One change followed the freeze, on a sign-off report. The registered arrays
-of ``residual_satd`` (``first_level_c6``, ``row_transform_c7``, ``bank``,
-``group_sum_c9``, ``group_sum_c10``) and ``filter_history``'s ``stage`` were
-unpacked arrays, which Yosys reads as memories. Synthesis then merges their
-words into wider ones, and its registers take their names from the merged
-words (``group_sum_c9[0][k]``, 144 bits a word, in the netlist at the
-freeze). How far the words merge depends on logic elsewhere in the design:
-the same ``residual_satd`` text read with Revision A's units gave two words
-of 144 bits, with Revision B's four changed units sixteen of 18, and with
-only B's tie-break or only B's clamp flag four of 72. Sign-off's rtl check
-pairs registers by name, so on Revision B it found 101 RTL registers and 82
-netlist registers without a partner and failed on 687 registers, while
-Revision A passed. The arrays are now packed vectors, which no reading
-infers as a memory, so every register keeps the array's own name and bit
-index in the RTL, in synthesis and in both revisions. ``make same-function``
-proves both modules equal to their text before the change (a Yosys miter of
-the two versions and ABC's ``dprove`` from the all-zero state), and its
-negative shows it failing on a history that loads on the wrong valid.
+One change followed the freeze, on a sign-off report (run rtl-names-1):
+the registered arrays of ``residual_satd`` (``first_level_c6``,
+``row_transform_c7``, ``bank``, ``group_sum_c9``, ``group_sum_c10``) and
+``filter_history``'s ``stage`` are packed vectors (commit 4c775eb). Read as
+unpacked arrays they were memories, whose words Yosys merges by logic
+elsewhere in the design, so that the registers' names in a reading of
+Revision B's RTL differed from those in the netlist and sign-off's rtl
+check could not pair them. Packed, each register keeps the array's name
+and bit index in the RTL, in synthesis and in both revisions.
+``make same-function`` proves both modules equal to their text before the
+change (a Yosys miter of the two versions and ABC's ``dprove`` from the
+all-zero state), with a negative that must fail.
 
 The frozen netlist, counted with the hierarchy kept:
 

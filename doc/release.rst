@@ -55,6 +55,17 @@ fails with its cause not found, and the frozen check's 'tool:' row stays.
 No clean ``make signoff`` of both levels has been made
 on it, and ``--release`` has not been run, so it is not a release.
 
+The rtl check's failure on Revision B came from register names: the SATD's
+and the filter history's registered arrays were read as memories, whose
+words Yosys merges by logic elsewhere in the design, so B's RTL and A's
+netlist named those registers differently (run rtl-names-1,
+``runs/rtl_names_1.rst``). Commit 4c775eb writes them as packed vectors,
+proved equal to the earlier text (``make same-function``), and on that RTL
+the rtl check passes on both revisions' synthesized netlists. That
+netlist needs a new layout of Revision A and Revision B's ECO on it, which
+have not been completed; signoff-7 and eco-b-12 are of the netlist before
+it.
+
 After 1.0, ``make signoff-b`` also runs Revision B's own scripts on its
 final database: the scan shift simulation through every chain, the
 four-state reset simulation of its final netlist, and a check that the

@@ -403,6 +403,16 @@ macros excluded.
      - 0 (first attempt)
      - 
      - ``eco_b_12.rst``
+   * - rtl-names-1
+     - 7b6c4a7, 4c775eb and 940bce5 (synthesized netlists)
+     - the rtl check's failure on Revision B traced to register names of arrays read as memories; packed arrays pass it on both revisions' synthesized netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rtl_names_1.rst``
 
 Added cells of the routed runs
 ------------------------------

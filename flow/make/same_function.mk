@@ -1,6 +1,6 @@
 # The registered arrays of residual_satd and filter_history are packed
-# vectors, so that no reading of the RTL infers a memory from them (see
-# doc/plan.rst, Register names). same-function proves each module equal to
+# vectors, so that no reading of the RTL infers a memory from them (the
+# plan, RTL freeze). same-function proves each module equal to
 # its text at SAME_FUNCTION_BASE, the last commit with the unpacked arrays;
 # it reads that text from git, so it needs the history, and CI leaves it out.
 SAME_FUNCTION_BASE ?= 7b6c4a7

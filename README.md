@@ -25,8 +25,13 @@ congestion map after global routing is `runs/signoff_6_congestion.png`
 
 ## Targets and results
 
-The figures are those of the current RTL, frozen at commit f96d116, whose
-8-tap vertical sum is 23 bits wide. Revision A is run signoff-7
+The figures are those of the netlist of the RTL at commit 7b6c4a7 (frozen
+at commit f96d116, whose 8-tap vertical sum is 23 bits wide). The current
+RTL, commit 4c775eb, has the same function and writes the SATD's and the
+filter history's registered arrays as packed vectors (see "What is closed
+and what is open"); its netlist has no completed layout yet, so no figure
+below is of it and neither revision is signed off at this commit.
+Revision A is run signoff-7
 (`runs/signoff_7.rst`): signoff-6's build through detailed routing
 (`runs/signoff_6.rst`, commits fbfcda5 and 9586556), then the timing ECO,
 the threshold swaps, the final stage, the GDS, the sign-off command and the
@@ -58,10 +63,10 @@ figures.
 | SLVT share | at most 25% of cells | 7.91% | signoff-7, own check |
 | mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-7 |
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-7 |
-| Revision B, at most 30 spare gates a change | 30 gates each | 20 gates and 31 flops (tie-break), 12 gates and 3 flops (clamp flag) | eco-b-12 |
+| Revision B, at most 30 spare gates a change | 30 gates each | 20 gates and 31 flops (tie-break), 12 gates and 3 flops (clamp flag); the current netlist's status decode takes 2 gates more (14 for the flag, edits alone) | eco-b-12; rtl-names-1 |
 | Revision B, setup at SS | slack at least 0 | +21.2 ps (B's new paths at least +42.6 ps); hold +5.6 ps at FF | eco-b-12, sign-off |
 | Revision B, routing and DRC | clean | clean (0 router violations at the first attempt) | eco-b-12, sign-off |
-| Revision B, proved equal to its RTL | pass | **equivalence against B's synthesized RTL passes; sign-off's rtl check fails (687 registers), cause not found** | eco-b-12, sign-off |
+| Revision B, proved equal to its RTL | pass | **equivalence against B's synthesized RTL passes; sign-off's rtl check fails (687 registers) on register names, mended in the current RTL, where it passes on both revisions' synthesized netlists (run rtl-names-1); not run on a layout of it** | eco-b-12, sign-off; rtl-names-1 |
 | Revision B, cells, placement, tree unchanged | frozen | placement and clock tree pass with exactly the 34 renamed flops excepted; M1 counted changed at 32 new vias inside their pins (the 'tool:' row) | eco-b-12, sign-off |
 | Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and the 19 layers below V1 XOR-identical to Revision A | eco-b-12, own check |
 | Revision B, scan chains and reset | every chain shifts, no unknown control output | 16 chains shift after exactly their lengths under the ECO's new names; 7 handshake outputs known after reset in the final netlist | eco-b-12, own checks |
@@ -74,21 +79,35 @@ timing view's 5% late derate.
 
 This README's figures come from commit 8743c77 and earlier: runs
 signoff-6 (commits fbfcda5 and 9586556), signoff-7 (commits 027a6af to
-b933f25), eco-b-11 (commit 0df938c) and eco-b-12 (commit 8743c77).
+b933f25), eco-b-11 (commit 0df938c) and eco-b-12 (commit 8743c77), all on
+the RTL of commit 7b6c4a7. Run rtl-names-1 (`runs/rtl_names_1.rst`,
+commits 4c775eb and 940bce5) is the cause of Revision B's rtl check failure
+and its mend, judged on synthesized netlists.
 
 Closed:
 
-* The RTL of every unit is frozen at commit f96d116 (`doc/plan.rst`, RTL
-  freeze), with the reference model and the testbench. The bench's filters
-  run holds the 8-tap sum at both edges of the range that release 1.0
-  wrapped, and every bench run of both revisions passes with the RTL's
-  assertions on (`make assertions`, `make assertions-b`).
-* Revision A (`amaryllis`) is signed off: in run signoff-7,
-  `signoff run signoff/amaryllis.toml --record` ended SIGNOFF PASS (28
-  checks passed, gate simulation and equivalence of the final netlist
-  among them), and every own script passed, the clock tree's at every
-  corner. Its hand-off views are written (`make views`) and their pin
-  check passes. The core outline, pins and power grid are release 1.0's.
+* The RTL of every unit is frozen in function at commit f96d116
+  (`doc/plan.rst`, RTL freeze), with the reference model and the
+  testbench. Commit 4c775eb writes the registered arrays of
+  `residual_satd` and `filter_history` as packed vectors, so that every
+  register keeps its array's name and bit index in every reading of the
+  RTL; `make same-function` proves both modules equal to their text at
+  7b6c4a7, and its negative fails as it must. On the current RTL the bench
+  (16 of 16 runs), coverage and mutants pass, and every bench run of both
+  revisions passes with the RTL's assertions on (`make assertions`,
+  `make assertions-b`).
+* The cause of Revision B's rtl check failure is found (run rtl-names-1):
+  the arrays above were read as memories, whose words Yosys merges by
+  logic elsewhere in the design, so that a reading of B's RTL named their
+  registers otherwise than A's netlist did. The failure came the same on
+  B's synthesized netlist, and on A's RTL with either of B's two changes
+  alone, so the ECO was not its cause. On the current RTL sign-off's rtl
+  check passes on A's and on B's synthesized netlists.
+* Revision B's ECO finds its taps in the current netlist: where no net
+  carries the status address decode, it builds the status term from the
+  zero test of address bits 7 to 2 and the buffered bits 0 and 1 (four
+  spare gates). A scratch simulation of the edits on signoff-7's database
+  with that branch forced found the status bit right in every pattern.
 * The flow runs from make: synthesis, the floorplan, the scan swap, the
   power grid, placement, spares and scan stitching, the clock trees, global
   and detailed routing, the timing ECO (which rewires buffer chains on
@@ -99,48 +118,46 @@ Closed:
   every chain, the four-state reset simulation of its final netlist, the
   check that the frozen exception names exactly the flops that the ECO
   renames (with its negative), and the GDS comparison.
-* `signoff/amaryllis_b.toml` excepts from the frozen comparison exactly the
-  34 spare flops that B's ECO renames on this layout, by their Revision A
-  names, and their five new register names.
 * CI holds the placed and stitched design to the floorplan, scan, macro,
   supply and constraint checks, runs the early sign-off, and shows every
   own check failing on a damaged input.
 
-Revision B (`amaryllis_b`) is not signed off. Its ECO on signoff-7's
-final database (run eco-b-12) routed 135 nets clean at the first attempt
-with every other net held, kept all 727 of Revision A's M1-to-M2 vias on
-them, and meets setup and hold with A's limits. Its sign-off ended SIGNOFF
-FAIL: 27 checks passed, frozen is open on its 'tool:' row, and the rtl
-check failed (below). B's views are written (`make views
-VIEWS_LEVEL=amaryllis_b`) and their pin check passes.
+On the netlist of the RTL at 7b6c4a7, Revision A (`amaryllis`) passed
+sign-off in run signoff-7 (`signoff run signoff/amaryllis.toml --record`
+ended SIGNOFF PASS, 28 checks, and every own script passed), and its
+hand-off views were written. Revision B's ECO on it (run eco-b-12) routed
+135 nets clean at the first attempt with every other net held, kept all
+727 of Revision A's M1-to-M2 vias on them and met setup and hold with A's
+limits; its sign-off ended SIGNOFF FAIL on the rtl check above, with 27
+checks passed and frozen open on its 'tool:' row.
 
 Open:
 
-* Revision B's rtl check fails: 687 of 11,526 registers of B's final
-  netlist read as differing from B's RTL (108 differing, 579 unmatched, 17
-  undecided), while equivalence of the same netlist against B's
-  synthesized RTL passes and the bench passes on B's RTL. The cause is not
-  found; the item is listed in `signoff/pending` as not met.
-* Sign-off's frozen check counts 32 new M1-to-M2 vias of Revision B, each
-  inside its pin's M1, as M1 changes; the own GDS comparison
-  (`make own-gds_layers`) stands in for that 'tool:' row.
+* Neither revision is signed off at the current commit. The current
+  netlist needs a new layout of Revision A (`make signoff-a`) and
+  Revision B's ECO on it (`make signoff-b`); a clean `make signoff` of both
+  levels from a checkout has not been completed, and `--release` has not
+  been run, so no release carries the current RTL. Release 1.0
+  (`doc/release.rst`, commit db608b4) stands, with the 8-tap wrap as its
+  known issue.
+* `signoff/amaryllis_b.toml` excepts from the frozen comparison the 34
+  spare flops that B's ECO renamed on signoff-7's layout, by their
+  Revision A names; on a new layout the ECO takes other spares, and the
+  own check `frozen_except` fails until the list names them.
+* Sign-off's frozen check counts Revision B's new M1-to-M2 vias, each
+  inside its pin's M1, as M1 changes (32 in eco-b-12); the own GDS
+  comparison (`make own-gds_layers`) stands in for that 'tool:' row.
 * The corner repair after B's route found no clear lengthening at 21 M2
-  corner places; sign-off's routing and DRC checks pass on the result.
+  corner places in eco-b-12; sign-off's routing and DRC checks passed on
+  the result.
 * The global-route stage's closing slew repair still strings buffer chains
   on long nets, as on the SATD select net in run signoff-6; the timing ECO
-  rewires them after detailed routing. Global placement took 2,972 s,
-  against 1,771 s in release 1.0's build.
-* No clean `make signoff` from a checkout has been made on the current
-  RTL, and `--release` has not been run on either level of it, so no
-  release carries it yet. Release 1.0 (`doc/release.rst`, commit db608b4)
-  stands, with the 8-tap wrap as its known issue.
-* After the figures' commits, `flow/global_route.tcl` changed in a
-  comment only; make reruns a stage when its inputs' content changes, so a
-  build from this checkout redoes global routing and every later stage,
-  which has not been run.
-* The ECO keeps its branch for a netlist that has one net for the x select
-  of either window edge, as release 1.0's had (runs at commit db608b4); the
-  current netlist takes the other branch.
+  rewires them after detailed routing. Global placement took 2,972 s in
+  signoff-6, against 1,771 s in release 1.0's build.
+* The ECO keeps its branches for netlists that have one net for the x
+  select of either window edge (release 1.0's, commit db608b4) and one for
+  the status address decode (signoff-7's, commit 7b6c4a7); the current
+  netlist takes neither.
 * `interp_half6.sv` lines 264 and 265, the 6-tap clip, cannot be reached
   (the sum tops at 1023.5 before the shift), so coverage stays at 99.8% of
   lines and 99.4% of branches.
@@ -166,6 +183,7 @@ does not contain. Only its verdict SIGNOFF PASS counts as signed off.
     make views          # hand-off views of a level (VIEWS_LEVEL=amaryllis_b for Revision B)
     make bench-b        # Revision B's bench runs on B's RTL
     make assertions     # the bench runs with the RTL's assertions on (assertions-b for Revision B)
+    make same-function  # proof that the packed arrays' modules equal their earlier text
     make ci             # the test command: model, bench, coverage, mutants, flow to the scan chains, checks
 
 `make` keeps every stage's checkpoint under `build/amaryllis/` and reruns a
@@ -212,3 +230,4 @@ that is not met stands in `signoff/pending` under its own name.
 | `reset_x` (B) | `make own-reset_x-netlist-b` | the four-state reset simulation of Revision B's final netlist |
 | `frozen_except` | `make own-frozen_except` | Revision B's frozen exception matches exactly the flops that B's ECO renames, under their A and B names, and no other instance (negative: `make own-negative-frozen_except`, the exception widened to every spare flop) |
 | `view_pins` | `make views-pins` | the LEF, the Liberty models and the netlist name the same ports with the same directions and widths |
+| `same_function` | `make same-function` | `residual_satd` and `filter_history` compute the same outputs as their text at commit 7b6c4a7, before their arrays were packed (a Yosys miter, ABC's `dprove` from the all-zero state; it reads the old text from git, so CI leaves it out and runs only its negative) |
