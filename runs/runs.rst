@@ -413,6 +413,16 @@ macros excluded.
      - 
      - 
      - ``rtl_names_1.rst``
+   * - signoff-8
+     - 4c775eb (empty build folder)
+     - the packed-array netlist: placement and clock tree, global route running
+     - -68.4 placed, -35.8 after the tree
+     - -0.40 placed
+     - +11.5 after the tree
+     - 
+     - 
+     - 
+     - ``signoff_8.rst``
 
 Added cells of the routed runs
 ------------------------------
