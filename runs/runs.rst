@@ -415,11 +415,11 @@ macros excluded.
      - ``rtl_names_1.rst``
    * - signoff-8
      - 4c775eb (empty build folder)
-     - the packed-array netlist: placement and clock tree, global route running
-     - -68.4 placed, -35.8 after the tree
-     - -0.40 placed
-     - +11.5 after the tree
-     - 
+     - the packed-array netlist: global route, detailed route running
+     - -9.2 at global route (-68.4 placed, -35.8 after the tree)
+     - -0.02
+     - -6.6 at global route
+     - 0
      - 
      - 
      - ``signoff_8.rst``

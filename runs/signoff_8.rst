@@ -56,6 +56,22 @@ Clock tree
 signoff-6 read -2.2 ps after the same repair and -45.9 ps at global
 route.
 
+Global route
+------------
+
+.. code-block:: text
+
+    overflow after global route: 0
+    hold cells added: 375 (margin 10 ps)
+    cells added by the closing slew repair: 0
+    setup at SS after the closing slew repair: -8.5 ps, no second repair
+    before repair: setup ss wns -215.1 tns -36678.7, hold ff wns -23.1 tns -433.2
+    after repair: setup ss wns -9.2 tns -16.7, hold ff wns -6.6 tns -11.8
+
+The worst setup endpoint is still ``first_level_c6[70]``. Unlike signoff-6
+(-45.9 ps after the closing slew repair strung twelve buffers on one SATD
+select net), the closing repair added no cell here. The stage took 2,076 s.
+
 The placed and stitched database passes CI's steps on it: the constraint,
 macro, supply and floorplan checks, the early sign-off, the utilization
 check and the negatives of those checks.

@@ -137,7 +137,13 @@ Open:
   netlist needs a new layout of Revision A (`make signoff-a`) and
   Revision B's ECO on it (`make signoff-b`); a clean `make signoff` of both
   levels from a checkout has not been completed, and `--release` has not
-  been run, so no release carries the current RTL. Release 1.0
+  been run, so no release carries the current RTL. Run signoff-8
+  (`runs/signoff_8.rst`), `make signoff-a` from an empty build folder at
+  commit 4c775eb, has reached detailed routing: placed at -68.4 ps at SS
+  in the flow's view, against the project's own -42 ps target, on the
+  SATD's `set_c5` select, whose buffer tree runs 75.8 um; -35.8 ps after
+  the clock tree; -9.2 ps and hold -6.6 ps at FF after global route with
+  no overflow. Release 1.0
   (`doc/release.rst`, commit db608b4) stands, with the 8-tap wrap as its
   known issue.
 * `signoff/amaryllis_b.toml` excepts from the frozen comparison the 34
