@@ -415,12 +415,12 @@ macros excluded.
      - ``rtl_names_1.rst``
    * - signoff-8
      - 4c775eb (empty build folder)
-     - the packed-array netlist: global route, detailed route running
+     - the packed-array netlist: detailed route, stopped in the extraction after it
      - -9.2 at global route (-68.4 placed, -35.8 after the tree)
      - -0.02
      - -6.6 at global route
      - 0
-     - 
+     - 0 (detailed route)
      - 
      - ``signoff_8.rst``
 

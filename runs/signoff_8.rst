@@ -72,6 +72,15 @@ The worst setup endpoint is still ``first_level_c6[70]``. Unlike signoff-6
 (-45.9 ps after the closing slew repair strung twelve buffers on one SATD
 select net), the closing repair added no cell here. The stage took 2,076 s.
 
+Detailed route
+--------------
+
+Clean after five iterations (21,480, 2,260, 1,257, 32, then 0
+violations), no antenna violation, 529,104 um of wire, 6,962 s at 12
+threads. The build was stopped during the extraction that follows, so the
+timing ECO, the threshold swaps, the final stage, the GDS, sign-off and
+the own scripts have not run on this layout.
+
 The placed and stitched database passes CI's steps on it: the constraint,
 macro, supply and floorplan checks, the early sign-off, the utilization
 check and the negatives of those checks.

@@ -82,7 +82,9 @@ signoff-6 (commits fbfcda5 and 9586556), signoff-7 (commits 027a6af to
 b933f25), eco-b-11 (commit 0df938c) and eco-b-12 (commit 8743c77), all on
 the RTL of commit 7b6c4a7. Run rtl-names-1 (`runs/rtl_names_1.rst`,
 commits 4c775eb and 940bce5) is the cause of Revision B's rtl check failure
-and its mend, judged on synthesized netlists.
+and its mend, judged on synthesized netlists, and run signoff-8
+(`runs/signoff_8.rst`, commit 4c775eb) is the new netlist's layout as far
+as detailed routing.
 
 Closed:
 
@@ -139,7 +141,8 @@ Open:
   levels from a checkout has not been completed, and `--release` has not
   been run, so no release carries the current RTL. Run signoff-8
   (`runs/signoff_8.rst`), `make signoff-a` from an empty build folder at
-  commit 4c775eb, has reached detailed routing: placed at -68.4 ps at SS
+  commit 4c775eb, has routed clean (0 violations, 529,104 um) and has
+  not yet run its timing ECO, GDS or sign-off: placed at -68.4 ps at SS
   in the flow's view, against the project's own -42 ps target, on the
   SATD's `set_c5` select, whose buffer tree runs 75.8 um; -35.8 ps after
   the clock tree; -9.2 ps and hold -6.6 ps at FF after global route with
