@@ -230,6 +230,81 @@ if {[llength $clock_swaps] > 0} {
     incr rounds [data_swaps]
 }
 
+# Slew and load misses on the ECO's own extraction. The timing ECO's hold
+# repair times the nets that it adds without parasitics, so a hold buffer
+# that it hangs on a wide net can miss the slew limit once extracted: in run
+# signoff-8, hold43665 (HB4xp67, RVT) drove 14 window write pins from the
+# win_tvalid select at 325 ps against the limit of 320 ps at SS. The driver
+# of each missing net takes a faster flavour while the miss stays, so long
+# as hold at FF stays at or above the floor and setup at SS at or above the
+# margin or where it was.
+proc electrical_violators {} {
+    global report_dir
+    set file $report_dir/eco_vt_electrical.txt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set pins {}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+proc pin_driver {pin_name} {
+    set block [ord::get_db_block]
+    if {[string first / $pin_name] < 0} {
+        # A port: its buffer is the flow's, and sign-off judges it as it is
+        return ""
+    }
+    set iterm [$block findITerm [string map {\[ \\[ \] \\]} $pin_name]]
+    if {$iterm eq "NULL"} {
+        error "slew or load pin $pin_name is not in the database"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return ""
+    }
+    return [[$net getFirstOutput] getInst]
+}
+set electrical_before [llength [electrical_violators]]
+set electrical_swaps {}
+for {set round 0} {$round < 4} {incr round} {
+    set drivers {}
+    foreach pin [electrical_violators] {
+        set driver [pin_driver $pin]
+        if {$driver ne "" && [$driver getName] ni $drivers} {
+            lappend drivers [$driver getName]
+        }
+    }
+    set changed 0
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        set old [$inst getMaster]
+        set new [faster_master $inst]
+        if {$new eq ""} {
+            continue
+        }
+        set setup_before [worst_slack -corner ss -max]
+        $inst swapMaster $new
+        set setup [worst_slack -corner ss -max]
+        set hold [worst_slack -corner ff -min]
+        if {$hold < $hold_limit || $setup < min($setup_before, $setup_margin)} {
+            $inst swapMaster $old
+            lappend refused $name
+            continue
+        }
+        lappend electrical_swaps [format "%s: %s to %s, hold at FF %.1f ps, setup at SS %.1f ps" \
+            $name [$old getName] [$new getName] $hold $setup]
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+}
+set electrical_after [llength [electrical_violators]]
+
 set after [slack_figures]
 set left [llength [find_timing_paths -path_delay max -corner ss -slack_max 0.0 \
     -group_path_count 1000 -endpoint_path_count 1]]
@@ -246,6 +321,11 @@ foreach line $clock_swaps {
 }
 puts $report "threshold swaps: [llength $swaps] in $rounds rounds"
 foreach line $swaps {
+    puts $report "  $line"
+}
+puts $report "slew or load pins over their limits: $electrical_before before, $electrical_after after"
+puts $report "slew and load swaps: [llength $electrical_swaps]"
+foreach line $electrical_swaps {
     puts $report "  $line"
 }
 puts $report "swaps taken back: [llength $refused]"
