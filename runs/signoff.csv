@@ -1,18 +1,18 @@
 name,figure,value
 amaryllis,bench_block_cycles,1394
-amaryllis,cell_area_um2,13005.2
+amaryllis,cell_area_um2,12996.5
 amaryllis,core_area_um2,33974.4
 amaryllis,die_area_um2,35618.1
 amaryllis,excepted_endpoints,156
 amaryllis,exceptions,18
-amaryllis,hold_slack_ns,0.005616
+amaryllis,hold_slack_ns,0.008786
 amaryllis,max_delays_ns,0.84175
 amaryllis,period_ns,0.84175
-amaryllis,power_mw,225.098
-amaryllis,setup_slack_ns,0.02123
-amaryllis,synth_cells,80271
+amaryllis,power_mw,225.011
+amaryllis,setup_slack_ns,0.011157
+amaryllis,synth_cells,80100
 amaryllis,timed_endpoints,47440
-amaryllis,wire_length_um,526796
+amaryllis,wire_length_um,529544
 amaryllis_b,bench_block_cycles,1394
 amaryllis_b,cell_area_um2,13005.2
 amaryllis_b,core_area_um2,33974.4
