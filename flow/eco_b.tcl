@@ -86,6 +86,22 @@ if {[llength $spare_insts] == 0} {
     error "the database has no spare cell"
 }
 set used_spares {}
+
+# Spares that an earlier attempt's route could not clear (flow/make/eco_b.mk)
+# are left out, as if used
+if {[info exists ::env(ECO_AVOID_SPARES)] && [file exists $::env(ECO_AVOID_SPARES)]} {
+    set file [open $::env(ECO_AVOID_SPARES)]
+    foreach name [split [string trim [read $file]] \n] {
+        if {$name eq ""} {
+            continue
+        }
+        if {[$block findInst $name] eq "NULL"} {
+            error "spare $name to leave out is not in the design"
+        }
+        lappend used_spares $name
+    }
+    close $file
+}
 set spare_log {}
 
 # Flop choice by clock arrival. A flop that launches onto the compare is

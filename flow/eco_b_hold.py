@@ -159,6 +159,9 @@ class Hold:
         self.block = block
         self.nets = []
         self.obstructions = []
+        # Each held net's shapes by layer name, to name the net behind an
+        # obstruction in a router marker
+        self.rects = {}
         self.shapes = 0
         self.patches = 0
 
@@ -177,11 +180,15 @@ def hold(block, routed_names):
         patches = patch_rects(wire)
         # The shapes stand as obstructions: with them as the special net's
         # wires (run eco-b-8) the router kept no corner spacing to them
+        rects = []
         for layer, x0, y0, x1, y1 in segments + patches:
             held.obstructions.append(odb.dbObstruction_create(block, layer, x0, y0, x1, y1))
+            rects.append((layer.getName(), x0, y0, x1, y1))
         for via, x, y, boxes in vias:
             for layer, x0, y0, x1, y1 in boxes:
                 held.obstructions.append(odb.dbObstruction_create(block, layer, x0, y0, x1, y1))
+                rects.append((layer.getName(), x0, y0, x1, y1))
+        held.rects[net.getName()] = rects
         swire = None
         rule = net.getNonDefaultRule()
         if rule is not None:

@@ -22,6 +22,7 @@ untouched nets), as it had stalled Revision A's timing ECO in run vip-1.
 """
 
 import os
+import re
 import sys
 import time
 
@@ -46,16 +47,80 @@ def tcl(script):
     return design.evalTclString("set ::eco_py_result")
 
 
-def held_in_markers(path, held_names):
-    """Held nets named as a source of a marker in the router's report."""
-    names = set()
+def markers(path):
+    """The router's markers: sources, layer and box in microns."""
+    found = []
+    sources = None
     with open(path) as report:
         for line in report:
             line = line.strip()
             if line.startswith("srcs:"):
-                for source in line.split()[1:]:
-                    if source.startswith("net:") and source[4:] in held_names:
-                        names.add(source[4:])
+                sources = line.split()[1:]
+            elif line.startswith("bbox ="):
+                match = re.match(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$", line)
+                if not match or sources is None:
+                    raise RuntimeError(f"unparsed marker line in {path}: {line}")
+                box = tuple(float(value) for value in match.groups()[:4])
+                found.append((sources, match.group(5), box))
+                sources = None
+    return found
+
+
+def near(box, rect, margin):
+    """Whether two boxes (x0, y0, x1, y1) lie within margin of each other."""
+    return (rect[0] <= box[2] + margin and box[0] <= rect[2] + margin
+            and rect[1] <= box[3] + margin and box[1] <= rect[3] + margin)
+
+
+# A held net within this distance of a marker against obstructions is
+# routed again at the next attempt
+OBSTRUCTION_MARGIN_UM = 0.1
+
+
+def held_in_markers(path, held, dbu):
+    """Held nets in the router's markers: named as a source, or, where a
+    source is an obstruction (a held shape, which the report names by no
+    net), those whose shapes on the marker's layer lie near its box."""
+    names = set()
+    held_names = {entry[0].getName() for entry in held.nets}
+    for sources, layer, box in markers(path):
+        for source in sources:
+            if source.startswith("net:") and source[4:] in held_names:
+                names.add(source[4:])
+        if not any(source.startswith("obstruction") for source in sources):
+            continue
+        found = set()
+        for name, rects in held.rects.items():
+            for rect_layer, x0, y0, x1, y1 in rects:
+                if rect_layer == layer and near(box, (x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu),
+                                                OBSTRUCTION_MARGIN_UM):
+                    found.add(name)
+                    break
+        if not found:
+            raise RuntimeError(f"no held shape on {layer} near the marker at {box}")
+        names |= found
+    return sorted(names)
+
+
+def spares_in_markers(path, block, routed_names, dbu):
+    """Spare cells under markers between rerouted nets alone. The router
+    cannot clear such a marker where the pins of one small spare lie too
+    close for the access that the route plans (run eco-b-13: the input and
+    the output of a NAND2x1 shorted on M2), so the next attempt takes other
+    spares."""
+    names = set()
+    for sources, layer, box in markers(path):
+        nets = [source[4:] for source in sources if source.startswith("net:")]
+        if len(nets) != len(sources) or not all(name in routed_names for name in nets):
+            continue
+        for net_name in nets:
+            net = block.findNet(net_name)
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                bbox = inst.getBBox()
+                if inst.getName().startswith("spare_") and near(
+                        box, (bbox.xMin() / dbu, bbox.yMin() / dbu, bbox.xMax() / dbu, bbox.yMax() / dbu), 0.0):
+                    names.add(inst.getName())
     return sorted(names)
 
 
@@ -82,13 +147,18 @@ def main():
         held_names = {entry[0].getName() for entry in held.nets}
         if violations != "0":
             # A marker against a held net that the router could not clear:
-            # that net is routed again at the next attempt (flow/make/eco_b.mk)
-            for name in held_in_markers(f"{eco_dir}/reports/eco_b_drc.rpt", held_names):
-                net = block.findNet(name)
+            # that net is routed again at the next attempt, and a spare
+            # under a marker between rerouted nets is left out of it
+            # (flow/make/eco_b.mk)
+            dbu = block.getDbUnitsPerMicron()
+            report = f"{eco_dir}/reports/eco_b_drc.rpt"
+            for name in held_in_markers(report, held, dbu):
                 pins = [entry[5] for entry in held.nets if entry[0].getName() == name][0]
                 if not pins:
                     raise RuntimeError(f"held net {name} in a violation has no cell pin to name it by")
                 print(f"eco_b_route: violation at held net {name}, pin {pins[0].getName()}", flush=True)
+            for name in spares_in_markers(report, block, routed_names, dbu):
+                print(f"eco_b_route: violation at spare {name}", flush=True)
         eco_b_hold.release(held)
         # Only the rerouted nets may have gained a wire
         strays = [net.getName() for net in block.getNets()

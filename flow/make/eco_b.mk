@@ -20,7 +20,7 @@ $(ECO_B_STAMPS)/synth.sha256: ECO_B_TOOL_VERSION = yosys -V
 $(ECO_B_STAMPS)/eco_points.sha256: $(ECO_B_NETLIST) flow/eco_b_points.py
 $(ECO_B_STAMPS)/eco_b.sha256: $(ECO_B_START) $(ECO_B)/eco_points.tcl flow/eco_b.tcl flow/eco_b_route.tcl \
     flow/eco_b_route.py flow/eco_b_route_finish.tcl flow/eco_b_hold.py flow/eco_b_vias.tcl \
-    flow/eco_b_access_pins.txt $(FLOW_COMMON)
+    flow/eco_b_access_pins.txt flow/eco_b_avoid_spares.txt $(FLOW_COMMON)
 $(ECO_B_STAMPS)/corners.sha256: $(ECO_B)/routed.odb $(ECO_B)/route_nets.txt flow/eco_b_corners.tcl \
     flow/eco_b_vias.tcl $(FLOW_COMMON)
 $(ECO_B_STAMPS)/gds.sha256: $(ECO_B)/final.def flow/gds.py
@@ -65,6 +65,9 @@ $(ECO_B)/eco_points.tcl: $(ECO_B_STAMPS)/eco_points.sha256
 # with violations against them fails. Pins listed in
 # flow/eco_b_access_pins.txt are taken off at the first attempt.
 ECO_B_ACCESS_PINS = $(ECO_B)/access_pins.txt
+# Spares under a marker between rerouted nets alone, left out at the next
+# attempt (flow/eco_b_route.py)
+ECO_B_AVOID_SPARES = $(ECO_B)/avoid_spares.txt
 # Both sessions of an attempt run at the detailed route's thread count, so
 # that make signoff THREADS=8 ROUTE_THREADS=12 repeats a make THREADS=12 eco-b
 ECO_B_THREADS ?= $(ROUTE_THREADS)
@@ -72,12 +75,13 @@ ECO_B_ROUTE = env THREADS=$(ECO_B_THREADS) openroad -python -exit -no_init flow/
 ECO_B_ATTEMPTS = 3
 $(ECO_B)/routed.odb: $(ECO_B_STAMPS)/eco_b.sha256
 	@mkdir -p $(ECO_B_LOGS) $(ECO_B)/reports
-	@rm -f $(ECO_B_ACCESS_PINS) $@; { grep -v '^#' flow/eco_b_access_pins.txt || true; } > $(ECO_B_ACCESS_PINS); \
+	@rm -f $(ECO_B_ACCESS_PINS) $(ECO_B_AVOID_SPARES) $@; { grep -v '^#' flow/eco_b_access_pins.txt || true; } > $(ECO_B_ACCESS_PINS); \
+	{ grep -v '^#' flow/eco_b_avoid_spares.txt || true; } > $(ECO_B_AVOID_SPARES); \
 	for attempt in $$(seq 1 $(ECO_B_ATTEMPTS)); do \
 	    log=$(ECO_B_LOGS)/eco_b_$$attempt.log; \
 	    echo "eco_b: attempt $$attempt started"; \
 	    start=$$(date +%s); \
-	    if env ECO_START_DB=$(ECO_B_START) ECO_BUILD_DIR=$(ECO_B) ECO_ACCESS_PINS=$(ECO_B_ACCESS_PINS) \
+	    if env ECO_START_DB=$(ECO_B_START) ECO_BUILD_DIR=$(ECO_B) ECO_ACCESS_PINS=$(ECO_B_ACCESS_PINS) ECO_AVOID_SPARES=$(ECO_B_AVOID_SPARES) \
 	        flock $(ROUTE_LOCK) sh -c 'openroad -exit -no_init -threads $(ECO_B_THREADS) flow/eco_b.tcl && $(ECO_B_ROUTE)' \
 	        > $$log 2>&1; then \
 	        cp $$log $(ECO_B_LOGS)/eco_b.log; \
@@ -86,13 +90,15 @@ $(ECO_B)/routed.odb: $(ECO_B_STAMPS)/eco_b.sha256
 	    fi; \
 	    pins=$$(sed -n -e 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
 	        -e 's/^eco_b_route: violation at held net .*, pin \(.*\)$$/\1/p' $$log); \
-	    if [ -z "$$pins" ]; then \
+	    spares=$$(sed -n 's/^eco_b_route: violation at spare \(.*\)$$/\1/p' $$log); \
+	    if [ -z "$$pins$$spares" ]; then \
 	        tail -n 40 $$log; \
 	        echo "eco_b: failed after $$(( $$(date +%s) - start )) s, see $$log"; \
 	        exit 1; \
 	    fi; \
-	    echo "eco_b: nets to route again at the next attempt, by pin: $$pins"; \
-	    printf '%s\n' $$pins >> $(ECO_B_ACCESS_PINS); \
+	    echo "eco_b: nets to route again at the next attempt, by pin: $$pins; spares left out: $$spares"; \
+	    if [ -n "$$pins" ]; then printf '%s\n' $$pins >> $(ECO_B_ACCESS_PINS); fi; \
+	    if [ -n "$$spares" ]; then printf '%s\n' $$spares >> $(ECO_B_AVOID_SPARES); fi; \
 	done; \
 	echo "eco_b: still failing after $(ECO_B_ATTEMPTS) attempts, see $(ECO_B_LOGS)"; \
 	exit 1
