@@ -9,12 +9,12 @@ pins and power grid, so these notes serve both, and the last section lists
 what Revision B changes. What the ports and registers do is specified in
 the interface document. This note gives what the chip team needs to place,
 clock, power and test the block. Its figures come from the layout of the
-RTL at commit 7b6c4a7, with the 23-bit 8-tap vertical sum: run signoff-7
-for Revision A and run eco-b-12 for Revision B. That layout keeps release
-1.0's outline, pins and power grid. The current RTL (commit 4c775eb) writes
-the SATD's and the filter history's registered arrays as packed vectors,
-with the same function, ports and constraints; its netlist has no layout
-yet, so no figure here is of it.
+current RTL, with the 23-bit 8-tap vertical sum and the SATD's and the
+filter history's registered arrays as packed vectors (commit 4c775eb), in
+run signoff-8. That layout keeps release 1.0's outline, pins and power
+grid. Revision B's ECO on it (run eco-b-13) has not yet routed clean, so
+the Revision B section's figures come from run eco-b-12, its ECO on the
+layout of the RTL at commit 7b6c4a7.
 
 Pins
 ----
@@ -131,25 +131,25 @@ blocks, so the top balances its spine against these figures.
      - skew (ps)
      - run
    * - SS
-     - 339.9
-     - 52.9
-     - signoff-7
+     - 339.0
+     - 49.9
+     - signoff-8
    * - TT
-     - 280.6
-     - 54.7
-     - signoff-7
+     - 275.7
+     - 50.1
+     - signoff-8
    * - FF
-     - 251.7
-     - 58.4
-     - signoff-7
+     - 245.5
+     - 53.3
+     - signoff-8
 
-These are the routed and extracted tree of run signoff-7, after its timing
+These are the routed and extracted tree of run signoff-8, after its timing
 ECO and its threshold swaps, measured from the clock pin with the timing
 view's 5% late derate. They meet the plan's 350 ps of insertion and its
-60 ps of skew among the flops at every corner, with 10.1 ps of insertion
-to spare at SS and 1.6 ps of flop skew at FF. The earliest macro clock pin
-arrives 4.2 ps before the earliest flop at SS (4.0 and 5.5 ps at TT and
-FF). The worst clock pin slew at TT is 54.1 ps. The
+60 ps of skew among the flops at every corner, with 11.0 ps of insertion
+to spare at SS and 6.7 ps of flop skew at FF. The earliest macro clock pin
+arrives 8.8 ps before the earliest flop at SS (6.9 and 6.8 ps at TT and
+FF). The worst clock pin slew at TT is 42.3 ps. The
 top's tree should be balanced to the latency in the released Liberty
 views, which come from the routed and extracted block, and not to figures
 of an earlier stage.
@@ -543,17 +543,22 @@ in their Liberty. All drop figures are estimates for that reason.
      - 2.67%
      - 2.58%
      - signoff-5
-   * - the same grid, the layout of the current RTL
+   * - the same grid, the layout of the RTL at commit 7b6c4a7
      - sign-off's ``ir`` check, 225.1 mW, after the timing ECO
      - 2.61%
      - 2.65%
      - signoff-7
+   * - the same grid, the layout of the current RTL
+     - sign-off's ``ir`` check, 225.0 mW, after the timing ECO
+     - 2.60%
+     - 2.76%
+     - signoff-8
 
 The specification allows 3% on each rail, and in a hierarchy the levels'
 drops add. The grid was sized for 2.5%, which would have left half a
-percent for the top's share. Sign-off's figures in run signoff-7 miss that
-budget, so the top's share is at most 0.39% on ``VDD`` and 0.35% on ``VSS``
-(2.7 mV and 2.5 mV at 0.7 V).
+percent for the top's share. Sign-off's figures in run signoff-8 miss that
+budget, so the top's share is at most 0.40% on ``VDD`` and 0.24% on ``VSS``
+(2.8 mV and 1.7 mV at 0.7 V).
 
 Routing over the block and keep-outs
 ------------------------------------
@@ -618,7 +623,7 @@ The views have these known limits:
   the top times scan shift flat or from ``amaryllis_shift.sdc``.
 * A top timed on the Liberty views sees the block's ports and none of its
   inner paths, which the block's sign-off covers. The block's own hold
-  slack at FF is +5.6 ps (run signoff-7). Timed flat inside a
+  slack at FF is +8.8 ps (run signoff-8). Timed flat inside a
   chip, with the top's parasitics and clock arrival, a block's inner hold
   can read a few picoseconds worse than alone, so a top that times the
   block flat should check hold at FF on the block's registers as well.

@@ -350,10 +350,10 @@ timing ECO therefore splits every leaf whose register clock pins exceed
 driver's master at their centroid. A stage after the ECO, which swaps cells
 to faster threshold flavours of the same outline and pins, gives the clock
 gate above the latest flop a faster flavour where the flop skew at SS is
-over 55 ps. In run signoff-7 the ECO split two leaves and the stage took
+over 55 ps. In run signoff-8 the ECO split three leaves and the stage took
 ``u_interp_luma8``'s clock gate to SLVT, and the tree after routing reads
-339.9 ps of insertion and 52.9 ps of flop skew at SS, 58.4 ps of flop skew
-at FF, with the worst clock pin slew 54.1 ps at TT.
+339.0 ps of insertion and 49.9 ps of flop skew at SS, 53.3 ps of flop skew
+at FF, with the worst clock pin slew 42.3 ps at TT.
 
 Power grid
 ----------
@@ -529,9 +529,11 @@ of the two window edges apart, so the flag's set term takes two NAND2
 cells; its ``back_lambda[0]`` flop lies about 110 um from the other nine,
 so its tap goes through a spare buffer beside it. The netlist of the
 packed arrays (commit 4c775eb) also keeps no net for the status address
-decode, only the zero test of address bits 7 to 2, so the status term
-takes an OR2, a NAND2, an OR2 and a NOR2 where the decode took a NOR2 and
-an AND2: 14 gates and 3 flops for the flag (run rtl-names-1, edits alone). All
+decode, only the zero test of address bits 7 to 2, so the status term is
+built from that and the two low address bits. On run signoff-8's layout
+(run eco-b-13) the ECO takes 25 gates and 31 flops for the tie-break, whose
+lambda OR finds its taps elsewhere in that netlist, and 13 gates and 3
+flops for the flag. All
 flops sit on their clock's free-running leaves, where the spare flops were
 placed. The tie key takes six flops a bit because it starts the compare's
 carry chain. Each tracker's compare gets its own copy near it, and one more

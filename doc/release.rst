@@ -43,28 +43,26 @@ carries the mend yet; the next section gives where its layout stands.
 After 1.0: the mended RTL
 -------------------------
 
-The mended RTL's Revision A is laid out in the same outline, with the same
-pins and power grid, and signed off in run signoff-7
-(``runs/signoff_7.rst``): ``SIGNOFF PASS`` with setup +21.2 ps at SS and
-hold +5.6 ps at FF, and every own script passed. Its flow adds, after 1.0,
-a chain rewire and a bar on delay cells in the timing ECO's slew repair,
-and a threshold-swap stage after the ECO (``flow/eco_vt.tcl``). Revision B
-on it (run eco-b-12, ``runs/eco_b_12.rst``) meets setup and hold and
-passes 27 sign-off checks, but is not signed off: sign-off's rtl check
-fails with its cause not found, and the frozen check's 'tool:' row stays.
-No clean ``make signoff`` of both levels has been made
-on it, and ``--release`` has not been run, so it is not a release.
+The mended RTL, as commit 4c775eb writes it with the SATD's and the filter
+history's registered arrays as packed vectors, is laid out in the same
+outline, with the same pins and power grid. Its Revision A is signed off
+in run signoff-8 (``runs/signoff_8.rst``), ``make signoff-a`` from an
+empty build folder: ``SIGNOFF PASS`` with setup +11.2 ps at SS and hold
++8.8 ps at FF, and every own script passed. Its flow adds, after 1.0, a
+chain rewire and a bar on delay cells in the timing ECO's slew repair, and
+a threshold-swap stage after the ECO (``flow/eco_vt.tcl``) that also
+mends slew misses of the nets that the ECO added. Revision B's ECO on
+that layout (run eco-b-13, ``runs/eco_b_13.rst``) has not yet routed
+clean, so Revision B is not signed off on it, no clean ``make signoff`` of
+both levels has been made, and no ``--release`` run, so it is not a
+release.
 
-The rtl check's failure on Revision B came from register names: the SATD's
-and the filter history's registered arrays were read as memories, whose
-words Yosys merges by logic elsewhere in the design, so B's RTL and A's
-netlist named those registers differently (run rtl-names-1,
-``runs/rtl_names_1.rst``). Commit 4c775eb writes them as packed vectors,
-proved equal to the earlier text (``make same-function``), and on that RTL
-the rtl check passes on both revisions' synthesized netlists. That
-netlist needs a new layout of Revision A and Revision B's ECO on it, which
-have not been completed; signoff-7 and eco-b-12 are of the netlist before
-it.
+The packed arrays mend the rtl check's failure on Revision B in run
+eco-b-12 (the layout of the RTL at 7b6c4a7): the arrays had been read as
+memories, whose words Yosys merges by logic elsewhere in the design, so
+B's RTL and A's netlist named those registers differently (run
+rtl-names-1, ``runs/rtl_names_1.rst``). ``make same-function`` proves the
+packed modules equal to the earlier text.
 
 After 1.0, ``make signoff-b`` also runs Revision B's own scripts on its
 final database: the scan shift simulation through every chain, the

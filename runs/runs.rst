@@ -414,15 +414,25 @@ macros excluded.
      - 
      - ``rtl_names_1.rst``
    * - signoff-8
-     - 4c775eb (empty build folder)
-     - the packed-array netlist: detailed route, stopped in the extraction after it
-     - -9.2 at global route (-68.4 placed, -35.8 after the tree)
-     - -0.02
-     - -6.6 at global route
+     - 4c775eb, bc76e09 and fe46824 (empty build folder)
+     - the packed-array netlist to GDS (-68.4 placed, -35.8 after the tree, -9.2 at global route), the timing ECO, the threshold swaps with their slew step, SIGNOFF PASS and every own script passed
+     - +11.2
      - 0
-     - 0 (detailed route)
-     - 
+     - +8.8
+     - 0
+     - 0 (the ECO's route)
+     - 12,997
      - ``signoff_8.rst``
+   * - eco-b-13
+     - fe46824 and bd0b3ad (signoff-8's final database)
+     - Revision B's ECO on signoff-8's layout: the first route left 2 markers that nothing retried; the second, with both listed, 1 marker at its 23rd iteration (still routing when this row was written)
+     - 
+     - 
+     - 
+     - 0
+     - 2 (first attempt)
+     - 
+     - ``eco_b_13.rst``
 
 Added cells of the routed runs
 ------------------------------
