@@ -67,6 +67,24 @@ At commit bd0b3ad, with ``u_residual_satd.bank[1817]_reg``'s QN net taken
 off and ``spare_1_1_NAND2x1_0`` left out (the lambda OR's first NAND2 is
 ``spare_1_1_NAND2x1_1`` instead), the ECO again takes 72 spares (25 gates
 and 31 flops for the tie-break, 13 gates and 3 flops for the flag). The
-route came down from 891 violations to one short on M2 by its 13th
-iteration and was still at one after its 23rd when this record was
-written. Revision B's sign-off has not run on signoff-8's layout.
+end-of-line marker is gone. The route came down from 891 violations to one
+by its 13th iteration and kept it to its 64th (the attempt took 46 minutes):
+
+.. code-block:: text
+
+    violation type: Short
+        srcs: net:eco_b_lambda_or0 net:eco_b_lambda_or1
+        bbox = (39.6310, 40.3020) - (39.6680, 40.3200) on Layer M2
+
+The marker lies inside ``spare_1_1_NOR2x1_1``, whose two inputs are the
+two nets, beside the NAND2x1 that the first route could not use. The new
+rule named it, and the make rule started a third attempt with it left out
+too:
+
+.. code-block:: text
+
+    eco_b: nets to route again at the next attempt, by pin: ; spares left out: spare_1_1_NOR2x1_1
+    eco_b: attempt 2 started
+
+The committed list now holds both spares, so that a rebuild starts where
+this attempt did. Revision B's sign-off has not run on signoff-8's layout.

@@ -60,7 +60,7 @@ mend, with its own figures.
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-8 |
 | Revision B, at most 30 spare gates a change | 30 gates each | 25 gates and 31 flops (tie-break), 13 gates and 3 flops (clamp flag) on signoff-8's layout | eco-b-13 |
 | Revision B, setup at SS | slack at least 0 | not yet timed on signoff-8's layout; +21.2 ps on signoff-7's (B's new paths at least +42.6 ps), hold +5.6 ps at FF | eco-b-12, sign-off |
-| Revision B, routing and DRC | clean | **on signoff-8's layout the first route left 2 markers, and the second was at 1 marker after 23 iterations when these figures were written**; clean on signoff-7's | eco-b-13; eco-b-12, sign-off |
+| Revision B, routing and DRC | clean | **on signoff-8's layout the first route left 2 markers and the second 1, each inside or beside a spare that the next attempt leaves out; a third was running when these figures were written**; clean on signoff-7's | eco-b-13; eco-b-12, sign-off |
 | Revision B, proved equal to its RTL | pass | **not run on signoff-8's layout**; on signoff-7's, equivalence against B's synthesized RTL passed and the rtl check failed (687 registers) on register names, which the packed arrays mend: the rtl check passes on both revisions' synthesized netlists of the current RTL (run rtl-names-1) | eco-b-12, sign-off; rtl-names-1 |
 | Revision B, cells, placement, tree unchanged | frozen | on signoff-7's layout placement and clock tree pass with exactly the 34 renamed flops excepted (the same 34 spares on signoff-8's); M1 counted changed at 32 new vias inside their pins (the 'tool:' row) | eco-b-12, sign-off |
 | Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and the 19 layers below V1 XOR-identical to Revision A, on signoff-7's layout | eco-b-12, own check |
@@ -115,9 +115,10 @@ Open:
   within 30 gates a change, but its first route left two markers that the
   retry rule could not name: an end of line against a held net and a
   short inside a spare NAND2x1. Commit bd0b3ad names both kinds for the
-  next attempt (the held net is routed again, the spare is left out) and
-  lists them for the first attempt. Then `make signoff-b` and Revision B's
-  views remain. The frozen exception names the same 34 spare flops, which
+  next attempt (the held net is routed again, the spare is left out). The
+  second route left one short inside the NOR2x1 beside that NAND2x1, which
+  the third attempt leaves out; it had not ended when this was written.
+  Then `make signoff-b` and Revision B's views remain. The frozen exception names the same 34 spare flops, which
   the ECO takes again on this layout.
 * No single `make signoff` of both levels at one commit has been made:
   Revision A's build ran over three commits (see above) in one clean
