@@ -86,5 +86,34 @@ too:
     eco_b: nets to route again at the next attempt, by pin: ; spares left out: spare_1_1_NOR2x1_1
     eco_b: attempt 2 started
 
-The committed list now holds both spares, so that a rebuild starts where
-this attempt did. Revision B's sign-off has not run on signoff-8's layout.
+Third route
+-----------
+
+With both spares left out (the lambda OR's NOR2 cells are
+``spare_1_1_NOR2x1_0`` and ``spare_0_1_NOR2x1_1``), the route of 154 nets
+came down to 0 violations (729 s; the attempt took 20 minutes):
+
+.. code-block:: text
+
+    M1-to-M2 vias of Revision A kept: 802 on 802 pins, 170 of them off the M3 tracks with an M2 stub to the next one
+    M1-to-M2 vias neither kept nor inside one pin rectangle: 0 {}
+    M1 segments and patches on these nets: 0 before, 0 after
+    violations after the incremental route: 0
+
+The corner repair found 66 M2 corner places on the rerouted nets,
+lengthened 45 and found no clear lengthening for 21, leaving 33
+(``reports/corners.txt``). The stage took about 14 minutes. Revision B's
+``final.odb``, DEF, netlist and GDS were written.
+
+The committed list (commit 1e27a17) holds both spares, so that a rebuild
+starts where the third attempt did. Because that list is an input of the
+ECO's stamp, the next ``make`` of any Revision B target reruns the ECO,
+and it removed this run's ``routed.odb`` when an own check was started
+after it; the final database and GDS were kept.
+
+Not run
+-------
+
+Revision B's sign-off (``make signoff-b``), its own scripts and its views
+have not run on this layout, so none of the sign-off figures of Revision B
+on signoff-8's layout exist yet.

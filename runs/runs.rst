@@ -425,12 +425,12 @@ macros excluded.
      - ``signoff_8.rst``
    * - eco-b-13
      - fe46824 and bd0b3ad (signoff-8's final database)
-     - Revision B's ECO on signoff-8's layout: the first route left 2 markers that nothing retried; the second, with both listed, 1 short inside a spare, which the third attempt leaves out (still routing when this row was written)
+     - Revision B's ECO on signoff-8's layout: the first route left 2 markers that nothing retried; the second, with both listed, 1 short inside a spare; the third, with that spare left out too, clean; sign-off not run
      - 
      - 
      - 
      - 0
-     - 2, then 1
+     - 2, then 1, then 0
      - 
      - ``eco_b_13.rst``
 

@@ -30,8 +30,8 @@ and the filter history's registered arrays written as packed vectors by
 commit 4c775eb. They come from run signoff-8 (`runs/signoff_8.rst`),
 `make signoff-a` from an empty build folder, whose last steps ran at commit
 fe46824. Revision B is not signed off on that layout: its ECO there (run
-eco-b-13, `runs/eco_b_13.rst`) has not yet routed clean, so Revision B's
-rows give run eco-b-12, B's ECO on the layout of the RTL at commit 7b6c4a7
+eco-b-13, `runs/eco_b_13.rst`) is routed clean but its sign-off has not
+run, so Revision B's rows give run eco-b-12, B's ECO on the layout of the RTL at commit 7b6c4a7
 (run signoff-7), and say so. The run table (`runs/runs.rst`) gives each
 run's commit. The level is flat, so sign-off's timing is the flat timing.
 Release 1.0 (`doc/release.rst`) was built from the RTL before the 8-tap
@@ -60,7 +60,7 @@ mend, with its own figures.
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-8 |
 | Revision B, at most 30 spare gates a change | 30 gates each | 25 gates and 31 flops (tie-break), 13 gates and 3 flops (clamp flag) on signoff-8's layout | eco-b-13 |
 | Revision B, setup at SS | slack at least 0 | not yet timed on signoff-8's layout; +21.2 ps on signoff-7's (B's new paths at least +42.6 ps), hold +5.6 ps at FF | eco-b-12, sign-off |
-| Revision B, routing and DRC | clean | **on signoff-8's layout the first route left 2 markers and the second 1, each inside or beside a spare that the next attempt leaves out; a third was running when these figures were written**; clean on signoff-7's | eco-b-13; eco-b-12, sign-off |
+| Revision B, routing and DRC | clean | on signoff-8's layout the third route is clean (0 router violations), after two routes that left markers at spares now left out; **sign-off not yet run on it**; clean on signoff-7's | eco-b-13; eco-b-12, sign-off |
 | Revision B, proved equal to its RTL | pass | **not run on signoff-8's layout**; on signoff-7's, equivalence against B's synthesized RTL passed and the rtl check failed (687 registers) on register names, which the packed arrays mend: the rtl check passes on both revisions' synthesized netlists of the current RTL (run rtl-names-1) | eco-b-12, sign-off; rtl-names-1 |
 | Revision B, cells, placement, tree unchanged | frozen | on signoff-7's layout placement and clock tree pass with exactly the 34 renamed flops excepted (the same 34 spares on signoff-8's); M1 counted changed at 32 new vias inside their pins (the 'tool:' row) | eco-b-12, sign-off |
 | Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and the 19 layers below V1 XOR-identical to Revision A, on signoff-7's layout | eco-b-12, own check |
@@ -74,7 +74,9 @@ timing view's 5% late derate.
 This README's figures come from runs signoff-8 (commits 4c775eb, bc76e09
 and fe46824), eco-b-13 (commits fe46824 and bd0b3ad) and, for Revision B's
 sign-off, eco-b-12 (commit 8743c77, on the layout of the RTL at 7b6c4a7).
-Later commits change only documents and run records.
+Later commits change documents and run records, and commit 1e27a17 adds
+to the ECO's committed list of spares to leave out the one that eco-b-13's
+third attempt left out at run time.
 
 Closed:
 
@@ -117,8 +119,10 @@ Open:
   short inside a spare NAND2x1. Commit bd0b3ad names both kinds for the
   next attempt (the held net is routed again, the spare is left out). The
   second route left one short inside the NOR2x1 beside that NAND2x1, which
-  the third attempt leaves out; it had not ended when this was written.
-  Then `make signoff-b` and Revision B's views remain. The frozen exception names the same 34 spare flops, which
+  the third attempt leaves out. The third route is clean (0 violations,
+  154 nets, all 802 of Revision A's M1-to-M2 vias on them kept), and
+  Revision B's final database and GDS were written. `make signoff-b`,
+  B's own scripts and B's views have not run on this layout. The frozen exception names the same 34 spare flops, which
   the ECO takes again on this layout.
 * No single `make signoff` of both levels at one commit has been made:
   Revision A's build ran over three commits (see above) in one clean
