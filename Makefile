@@ -123,7 +123,7 @@ $(BUILD)/checks/%.ok: $(STAMPS)/check-%.sha256
 NEGATIVE := $(BUILD)/negative
 EXPECT := tests/checks/expect
 NEGATIVES := cases constraints-names constraints-endpoints constraints-unread macros supplies floorplan chains \
-    chains-stitched spares scan_chains reset_x reset_x-netlist slvt_share utilization utilization-spares bench-b rc_compare \
+    chains-stitched spares scan_chains reset_x reset_x-scan_out reset_x-netlist slvt_share utilization utilization-spares bench-b rc_compare \
     power-feed power-drop power-list views rtl-b rtl-b-files assertions same_function
 # $(call damage,SCRIPT,NAME,VARIABLES): a damaged copy of the placed database
 define damage

@@ -1,4 +1,5 @@
-// Four-state reset check: no handshake output of amaryllis is X or Z after reset
+// Four-state reset check: no handshake output of amaryllis is X or Z after
+// reset, and scan_out's value in every core_clk cycle from the start
 
 `timescale 1ns / 1ps
 
@@ -150,6 +151,26 @@ module reset_x_tb;
         end
     end
 
+    // scan_out in every core_clk cycle from the first edge, reset included:
+    // the RTL ties it to 0 until the chains are stitched, while a stitched
+    // netlist gives the chains' last flops there, which the script does not
+    // judge
+    int scan_checked = 0;
+    int scan_nonzero = 0;
+    real scan_first = 0.0;
+    logic [15:0] scan_first_value = '0;
+
+    always @(negedge core_clk) begin
+        scan_checked++;
+        if (scan_out !== 16'h0000) begin
+            if (scan_nonzero == 0) begin
+                scan_first = $realtime;
+                scan_first_value = scan_out;
+            end
+            scan_nonzero++;
+        end
+    end
+
     task automatic report(input string name, input string clock, input int checked, input int unknown,
                           input real first);
         if (unknown > 0) begin
@@ -210,6 +231,12 @@ module reset_x_tb;
         end
         for (int i = 0; i < RING_OUTPUTS; i++) begin
             report(ring_name(i), "ring_clk", ring_checked, ring_unknown[i], ring_first[i]);
+        end
+        if (scan_nonzero > 0) begin
+            $display("SCAN_OUT checked %0d other_than_zero %0d first_ns %.3f first_value %b", scan_checked,
+                     scan_nonzero, scan_first, scan_first_value);
+        end else begin
+            $display("SCAN_OUT checked %0d other_than_zero 0 first_ns none first_value none", scan_checked);
         end
         $display("END %.3f", $realtime);
         $finish;

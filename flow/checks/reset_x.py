@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Four-state reset check of the top's handshake outputs in Icarus, on the RTL or a netlist."""
+"""Four-state reset check of the top's handshake outputs in Icarus, on the RTL or a netlist.
+
+On the RTL it also holds scan_out to 0 in every core_clk cycle, as the
+interface specifies until the chains are stitched.
+"""
 
 import argparse
 import json
@@ -25,9 +29,14 @@ CONTROL_OUTPUTS = {
     "ring_in_ready": "ring_clk",
     "ring_out_valid": "ring_clk",
 }
-# Data buses are qualified by a valid or acknowledge above, and scan_out is
-# read only while the chains shift
-EXCLUDED_OUTPUTS = {"res_data", "cost_data", "ring_out_data", "scan_out"}
+# Data buses are qualified by a valid or acknowledge above. scan_out is
+# judged apart: on the RTL it must read 0 in every core_clk cycle, from the
+# first edge on (Interface, Ports: it reads 0 until the chains are
+# stitched); in a netlist it may come from the chains' last flops, which are
+# read only while the chains shift, so it is not judged there.
+EXCLUDED_OUTPUTS = {"res_data", "cost_data", "ring_out_data"}
+SCAN_OUTPUT = "scan_out"
+
 
 # Behavioural models of the kit's cells exist in RVT only. The L and SL
 # flavours have the same functions, so they get renamed run-time copies.
@@ -166,6 +175,7 @@ def parse_simulation(log_path):
     ports = {}
     release = None
     end = None
+    scan = None
     with open(log_path) as handle:
         for line in handle:
             line = line.rstrip("\n")
@@ -173,6 +183,12 @@ def parse_simulation(log_path):
             if match:
                 name, clock, checked, unknown, first = match.groups()
                 ports[name] = (clock, int(checked), int(unknown), first)
+                continue
+            match = re.fullmatch(r"SCAN_OUT checked (\d+) other_than_zero (\d+) first_ns (\S+) first_value (\S+)",
+                                 line)
+            if match:
+                checked, other, first, value = match.groups()
+                scan = (int(checked), int(other), first, value)
                 continue
             match = re.fullmatch(r"(RELEASE|END) ([0-9.]+)", line)
             if match:
@@ -186,7 +202,9 @@ def parse_simulation(log_path):
             raise CheckError(f"unexpected line in {log_path}: {line}")
     if release is None or end is None:
         raise CheckError(f"the simulation did not reach its end, see {log_path}")
-    return ports, release, end
+    if scan is None:
+        raise CheckError(f"the testbench reported no SCAN_OUT line, see {log_path}")
+    return ports, release, end, scan
 
 
 def check(arguments):
@@ -216,8 +234,9 @@ def check(arguments):
         design_files = [rtl] + macro_models
 
     outputs = top_outputs(design_files[0])
-    unlisted = sorted(set(outputs) - set(CONTROL_OUTPUTS) - EXCLUDED_OUTPUTS)
-    absent = sorted((set(CONTROL_OUTPUTS) | EXCLUDED_OUTPUTS) - set(outputs))
+    listed = set(CONTROL_OUTPUTS) | EXCLUDED_OUTPUTS | {SCAN_OUTPUT}
+    unlisted = sorted(set(outputs) - listed)
+    absent = sorted(listed - set(outputs))
     if unlisted or absent:
         raise CheckError(f"outputs neither checked nor excluded: {unlisted or 'none'}; "
                          f"listed but not outputs of {TOP}: {absent or 'none'}")
@@ -230,7 +249,7 @@ def check(arguments):
     print(f"NOTE {KEY}: {subject}, {version}, prepared in {prepare_seconds:.0f} s, compiled in {compile_seconds:.0f} s, "
           f"simulated in {run_seconds:.0f} s")
 
-    ports, release, end = parse_simulation(log_path)
+    ports, release, end, scan = parse_simulation(log_path)
     if set(ports) != set(CONTROL_OUTPUTS):
         raise CheckError(f"the testbench reported {sorted(ports)}, expected {sorted(CONTROL_OUTPUTS)}")
     unknown = []
@@ -242,12 +261,22 @@ def check(arguments):
         counts[clock] = checked
         if misses:
             unknown.append(f"{name} unknown in {misses} of {checked} {clock} cycles from {first} ns")
+    scan_checked, scan_other, scan_first, scan_value = scan
+    if scan_checked == 0:
+        raise CheckError(f"{SCAN_OUTPUT} was checked in no core_clk cycle")
+    if arguments.netlist:
+        scan_note = f"{SCAN_OUTPUT} not judged (the chains' ends in a netlist)"
+    else:
+        scan_note = f"{SCAN_OUTPUT} 0 in all {scan_checked} core_clk cycles from the first edge"
+        if scan_other:
+            unknown.append(f"{SCAN_OUTPUT} other than 0 in {scan_other} of {scan_checked} core_clk cycles "
+                           f"from {scan_first} ns, first {scan_value}")
     if unknown:
         print(f"FAIL {KEY}: {subject}, " + "; ".join(unknown))
         return False
     print(f"PASS {KEY}: {subject}, {len(CONTROL_OUTPUTS)} handshake outputs known in all "
           f"{counts['core_clk']} core_clk and {counts['ring_clk']} ring_clk cycles checked "
-          f"from the release at {release:.1f} ns to {end:.1f} ns")
+          f"from the release at {release:.1f} ns to {end:.1f} ns; {scan_note}")
     return True
 
 

@@ -10,7 +10,8 @@ OWN_SPARE_DB ?= $(BUILD)/6_dft.odb
 OWN_NEGATIVE_SOURCE ?= $(BUILD)/5_place.odb
 
 .PHONY: own-reset_x own-reset_x-netlist own-slvt_share own-utilization \
-    negative-reset_x negative-reset_x-netlist negative-slvt_share negative-utilization negative-utilization-spares
+    negative-reset_x negative-reset_x-scan_out negative-reset_x-netlist negative-slvt_share negative-utilization \
+    negative-utilization-spares
 
 # Reset X check on the RTL and on a netlist with the kit's cell models
 own-reset_x:
@@ -27,6 +28,16 @@ negative-reset_x:
 	$(EXPECT) fail $(NEGATIVE)/$@.log "FAIL reset_x: RTL with rtl/result_out.sv" "res_valid unknown in" -- \
 	    python3 flow/checks/reset_x.py --work $(NEGATIVE)/reset_x/run \
 	    --replace rtl/result_out.sv=$(NEGATIVE)/reset_x/result_out.sv
+
+# The RTL with the top's tie of scan_out removed, which leaves the port
+# undriven
+negative-reset_x-scan_out:
+	@rm -rf $(NEGATIVE)/reset_x_scan_out && mkdir -p $(NEGATIVE)/reset_x_scan_out
+	sed '/^ *assign scan_out = 16.d0;$$/d' rtl/amaryllis.sv > $(NEGATIVE)/reset_x_scan_out/amaryllis.sv
+	! cmp -s rtl/amaryllis.sv $(NEGATIVE)/reset_x_scan_out/amaryllis.sv
+	$(EXPECT) fail $(NEGATIVE)/$@.log "FAIL reset_x: RTL with rtl/amaryllis.sv" "scan_out other than 0 in" -- \
+	    python3 flow/checks/reset_x.py --work $(NEGATIVE)/reset_x_scan_out/run \
+	    --replace rtl/amaryllis.sv=$(NEGATIVE)/reset_x_scan_out/amaryllis.sv
 
 # The same flop in the netlist, with its clear tied off and its input
 # taken from its own output
@@ -77,5 +88,5 @@ negative-utilization-spares: $(OWN_NEGATIVE_SOURCE) $(OWN_SCAN_DB)
 	    env CHECK_SCAN_DB=$(OWN_SCAN_DB) CHECK_PLACE_DB=$(OWN_NEGATIVE_SOURCE) \
 	    CHECK_SPARE_DB=$(NEGATIVE)/utilization_spares.odb $(OPENROAD) flow/checks/utilization.tcl
 
-check-negative: negative-reset_x negative-reset_x-netlist negative-slvt_share negative-utilization \
+check-negative: negative-reset_x negative-reset_x-scan_out negative-reset_x-netlist negative-slvt_share negative-utilization \
     negative-utilization-spares

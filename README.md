@@ -209,7 +209,7 @@ that is not met stands in `signoff/pending` under its own name.
 | `spares` | `make own-spares` | spares are at least 2% of the cell area, with one in every placeable 25 um square |
 | `scan_chains` | `make own-scan_chains` | a shift simulation of the final netlist brings each chain's pattern out after exactly its length |
 | `clock_tree` | `make own-clock_tree` | each clock at each corner: insertion at most 350 ps, skew at most 80 ps, 60 ps among flops, macro lead at most 20 ps |
-| `reset_x` | `make own-reset_x` | a four-state Icarus simulation of the RTL leaves no handshake output unknown after reset (also on the netlist) |
+| `reset_x` | `make own-reset_x` | a four-state Icarus simulation of the RTL leaves no handshake output unknown after reset (also on the netlist), and on the RTL `scan_out` reads 0 in every `core_clk` cycle from the first edge (negatives: `make negative-reset_x`, a lost reset of `res_valid`, and `make negative-reset_x-scan_out`, the top's tie of `scan_out` removed). Verilator, which runs the bench, is two-state and reads an undriven port as 0, and the gate simulation of the stitched netlist gives the chains' last flops on `scan_out`, so the bench cannot hold this port |
 | `slvt_share` | `make own-slvt_share` | SLVT cells are at most 25% of the cells |
 | `utilization` | `make own-utilization` | the scan netlist, spares and macros fill 52% of the core, at 1.5:1 |
 | `gds_layers` | `make own-gds_layers` | Revision B's GDS equals Revision A's on M1 and every layer below V1 (an XOR finds nothing) |
