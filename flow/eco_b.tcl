@@ -433,10 +433,19 @@ foreach key $order {
     lappend renames $tie_copy $copy_name
 }
 
-# One mask gate a bit feeds the D of all its copies: !(length & lambda not 0)
+# One mask gate a bit feeds the D of all its copies: !(length & lambda not 0).
+# A length register farther than the lambda taps' distance from its mask
+# gate is tapped through a spare buffer beside it, as a far lambda bit is:
+# its x1 output also feeds its own next-state logic, and a long wire to the
+# mask gate would take both over the 320 ps slew limit at SS.
 dict for {bit tie_copies} $masked {
     lassign [centroid $tie_copies] mx my
-    set length_n [[[find_inst "rate_length\\\[$bit\\\]_reg"] findITerm QN] getNet]
+    set length_reg [find_inst "rate_length\\\[$bit\\\]_reg"]
+    set length_n [[$length_reg findITerm QN] getNet]
+    lassign [centre $length_reg] fx fy
+    if {hypot($fx - $mx, $fy - $my) / double($dbu) > $lambda_tap_distance} {
+        set length_n [gate BUFx4 eco_b_length_tap$bit $fx $fy [list A $length_n]]
+    }
     set mask [gate OR2x2 eco_b_tie$bit $mx $my [list A $length_n B $lambda_zero]]
     foreach tie_copy $tie_copies {
         attach $tie_copy D $mask
@@ -570,7 +579,7 @@ set edited [clock seconds]
 # Spare gates and flops by change, against the specification's 30 gates for each
 set counts [dict create tie,gates 0 tie,flops 0 flag,gates 0 flag,flops 0]
 foreach entry $spare_log {
-    set change [expr {[regexp {^(eco_b_lambda|eco_b_tie|back_lambda|cost_tie)} [lindex $entry 2]] ? "tie" : "flag"}]
+    set change [expr {[regexp {^(eco_b_lambda|eco_b_tie|eco_b_length|back_lambda|cost_tie)} [lindex $entry 2]] ? "tie" : "flag"}]
     set kind [expr {[string match SDFH* [lindex $entry 1]] ? "flops" : "gates"}]
     dict incr counts $change,$kind
 }
