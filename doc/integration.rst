@@ -12,9 +12,10 @@ clock, power and test the block. Its figures come from the layout of the
 current RTL, with the 23-bit 8-tap vertical sum and the SATD's and the
 filter history's registered arrays as packed vectors (commit 4c775eb), in
 run signoff-8. That layout keeps release 1.0's outline, pins and power
-grid. Revision B's ECO on it (run eco-b-13) is routed, but its sign-off
-has not run, so the Revision B section's figures come from run eco-b-12,
-its ECO on the layout of the RTL at commit 7b6c4a7.
+grid. Revision B's ECO on it (run eco-b-13) is routed but fails sign-off
+on setup at SS (-25.0 ps on the tie key's paths, run tie-1), so the
+Revision B section's figures come from run eco-b-12, its ECO on the layout
+of the RTL at commit 7b6c4a7.
 
 Pins
 ----

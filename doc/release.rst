@@ -52,9 +52,11 @@ empty build folder: ``SIGNOFF PASS`` with setup +11.2 ps at SS and hold
 chain rewire and a bar on delay cells in the timing ECO's slew repair, and
 a threshold-swap stage after the ECO (``flow/eco_vt.tcl``) that also
 mends slew misses of the nets that the ECO added. Revision B's ECO on
-that layout (run eco-b-13, ``runs/eco_b_13.rst``) is routed clean, but its
-sign-off has not run, so Revision B is not signed off on it, no clean ``make signoff`` of
-both levels has been made, and no ``--release`` run, so it is not a
+that layout (run eco-b-13, ``runs/eco_b_13.rst``) is routed clean, but a
+clean checkout's ``make signoff`` of both levels (run tie-1,
+``runs/tie_1.rst``) failed Revision B on setup at SS (-25.0 ps on the tie
+key's paths), slew and the record check. Revision B is not signed off on
+that layout, and no ``--release`` run has been made, so it is not a
 release.
 
 The packed arrays mend the rtl check's failure on Revision B in run

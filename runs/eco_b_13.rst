@@ -111,9 +111,11 @@ ECO's stamp, the next ``make`` of any Revision B target reruns the ECO,
 and it removed this run's ``routed.odb`` when an own check was started
 after it; the final database and GDS were kept.
 
-Not run
--------
+Sign-off
+--------
 
-Revision B's sign-off (``make signoff-b``), its own scripts and its views
-have not run on this layout, so none of the sign-off figures of Revision B
-on signoff-8's layout exist yet.
+Revision B's sign-off of this layout comes from a ``make signoff`` of
+commit 82d2912 from a clean checkout, which failed setup at SS by 25.0 ps on
+the tie key's paths, slew at SS on 5 pins (worst 347.3 ps) and the record
+check. Run tie-1 (``tie_1.rst``) gives the causes. B's own scripts and
+views have not run on this layout.

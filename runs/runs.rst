@@ -433,6 +433,16 @@ macros excluded.
      - 2, then 1, then 0
      - 
      - ``eco_b_13.rst``
+   * - tie-1
+     - 82d2912 (a clean checkout's ``make signoff``; signoff-8's flow rebuilt to global routing), f884377, and a trial of a 60 ps flow margin on A's tie paths
+     - Revision B on signoff-8's layout fails setup (tie key, -25.0 ps), slew (5 pins, 347.3 ps) and the record check; the ECO's length taps clear the slew in the estimates; the flow margin leaves B short and is not taken
+     - -25.0 (B)
+     - 0.287 (B)
+     - 
+     - 0
+     - 
+     - 
+     - ``tie_1.rst``
 
 Added cells of the routed runs
 ------------------------------

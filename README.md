@@ -29,10 +29,12 @@ at commit f96d116 (the 8-tap vertical sum 23 bits wide), with the SATD's
 and the filter history's registered arrays written as packed vectors by
 commit 4c775eb. They come from run signoff-8 (`runs/signoff_8.rst`),
 `make signoff-a` from an empty build folder, whose last steps ran at commit
-fe46824. Revision B is not signed off on that layout: its ECO there (run
-eco-b-13, `runs/eco_b_13.rst`) is routed clean but its sign-off has not
-run, so Revision B's rows give run eco-b-12, B's ECO on the layout of the RTL at commit 7b6c4a7
-(run signoff-7), and say so. The run table (`runs/runs.rst`) gives each
+fe46824. Revision B is not signed off on that layout. Its ECO there (run
+eco-b-13, `runs/eco_b_13.rst`) routes clean, and a `make signoff` of
+commit 82d2912 from a clean checkout failed B on setup, slew and the
+record check (run tie-1, `runs/tie_1.rst`). Where no figure of B on
+signoff-8's layout exists, B's rows give run eco-b-12, B's ECO on the
+layout of the RTL at commit 7b6c4a7 (run signoff-7), and say so. The run table (`runs/runs.rst`) gives each
 run's commit. The level is flat, so sign-off's timing is the flat timing.
 Release 1.0 (`doc/release.rst`) was built from the RTL before the 8-tap
 mend, with its own figures.
@@ -58,10 +60,12 @@ mend, with its own figures.
 | SLVT share | at most 25% of cells | 7.29% | signoff-8, own check |
 | mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-8 |
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-8 |
-| Revision B, at most 30 spare gates a change | 30 gates each | 25 gates and 31 flops (tie-break), 13 gates and 3 flops (clamp flag) on signoff-8's layout | eco-b-13 |
-| Revision B, setup at SS | slack at least 0 | not yet timed on signoff-8's layout; +21.2 ps on signoff-7's (B's new paths at least +42.6 ps), hold +5.6 ps at FF | eco-b-12, sign-off |
-| Revision B, routing and DRC | clean | on signoff-8's layout the third route is clean (0 router violations), after two routes that left markers at spares now left out; **sign-off not yet run on it**; clean on signoff-7's | eco-b-13; eco-b-12, sign-off |
-| Revision B, proved equal to its RTL | pass | **not run on signoff-8's layout**; on signoff-7's, equivalence against B's synthesized RTL passed and the rtl check failed (687 registers) on register names, which the packed arrays mend: the rtl check passes on both revisions' synthesized netlists of the current RTL (run rtl-names-1) | eco-b-12, sign-off; rtl-names-1 |
+| Revision B, at most 30 spare gates a change | 30 gates each | 25 gates and 31 flops (tie-break), 13 gates and 3 flops (clamp flag) on signoff-8's layout; with the length taps of commit f884377, 29 gates and 31 flops for the tie-break (edits without routing) | eco-b-13; tie-1 |
+| Revision B, setup at SS | slack at least 0 | **-25.0 ps** on signoff-8's layout, from the tie key's spare flops into the trackers (19 of 23,489 endpoints), listed in `signoff/pending`; +21.2 ps on signoff-7's (B's new paths at least +42.6 ps), hold +5.6 ps at FF | `make signoff` at 82d2912 from a clean checkout (tie-1); eco-b-12, sign-off |
+| Revision B, data slew | 320 ps at SS | **5 pins over on signoff-8's layout** at commit 82d2912, worst 347.3 ps, all on `rate_length[3]`'s net to its mask gate; the ECO now taps such a register through a spare buffer (commit f884377), which leaves no slew miss in the estimate after global routing, not yet confirmed on a routed database | `make signoff` at 82d2912 (tie-1); tie-1 |
+| Revision B, recorded figures | sign-off's record check | **fails**: B's recorded setup slack is eco-b-12's, on signoff-7's layout; listed in `signoff/pending` | `make signoff` at 82d2912 (tie-1) |
+| Revision B, routing and DRC | clean | on signoff-8's layout the third route is clean (0 router violations), after two routes that left markers at spares now left out; clean on signoff-7's | eco-b-13; eco-b-12, sign-off |
+| Revision B, proved equal to its RTL | pass | on signoff-7's, equivalence against B's synthesized RTL passed and the rtl check failed (687 registers) on register names, which the packed arrays mend: the rtl check passes on both revisions' synthesized netlists of the current RTL (run rtl-names-1) | eco-b-12, sign-off; rtl-names-1 |
 | Revision B, cells, placement, tree unchanged | frozen | on signoff-7's layout placement and clock tree pass with exactly the 34 renamed flops excepted (the same 34 spares on signoff-8's); M1 counted changed at 32 new vias inside their pins (the 'tool:' row) | eco-b-12, sign-off |
 | Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and the 19 layers below V1 XOR-identical to Revision A, on signoff-7's layout | eco-b-12, own check |
 | Revision B, scan chains and reset | every chain shifts, no unknown control output | on signoff-7's layout 16 chains shift after exactly their lengths under the ECO's new names; 7 handshake outputs known after reset in the final netlist | eco-b-12, own checks |
@@ -72,11 +76,15 @@ timing view's 5% late derate.
 ## What is closed and what is open
 
 This README's figures come from runs signoff-8 (commits 4c775eb, bc76e09
-and fe46824), eco-b-13 (commits fe46824 and bd0b3ad) and, for Revision B's
-sign-off, eco-b-12 (commit 8743c77, on the layout of the RTL at 7b6c4a7).
-Later commits change documents and run records, and commit 1e27a17 adds
+and fe46824), eco-b-13 (commits fe46824 and bd0b3ad), tie-1 (a `make
+signoff` of commit 82d2912 from a clean checkout, and estimates on
+signoff-8's tree and global-route databases at commits 82d2912 and
+f884377) and, for Revision B's sign-off on the earlier layout, eco-b-12
+(commit 8743c77, on the layout of the RTL at 7b6c4a7). Commit 1e27a17 adds
 to the ECO's committed list of spares to leave out the one that eco-b-13's
-third attempt left out at run time.
+third attempt left out at run time, commit f884377 adds the length taps to
+the ECO, and commit 1a5b4ea adds the scan_out check to `reset_x`. Other
+later commits change documents and run records.
 
 Closed:
 
@@ -113,20 +121,34 @@ Closed:
 Open:
 
 * Revision B (`amaryllis_b`) is not signed off at this commit. Its ECO on
-  signoff-8's layout (run eco-b-13) finds every tap and takes 72 spares,
-  within 30 gates a change, but its first route left two markers that the
-  retry rule could not name: an end of line against a held net and a
-  short inside a spare NAND2x1. Commit bd0b3ad names both kinds for the
-  next attempt (the held net is routed again, the spare is left out). The
-  second route left one short inside the NOR2x1 beside that NAND2x1, which
-  the third attempt leaves out. The third route is clean (0 violations,
-  154 nets, all 802 of Revision A's M1-to-M2 vias on them kept), and
-  Revision B's final database and GDS were written. `make signoff-b`,
-  B's own scripts and B's views have not run on this layout. The frozen exception names the same 34 spare flops, which
-  the ECO takes again on this layout.
-* No single `make signoff` of both levels at one commit has been made:
-  Revision A's build ran over three commits (see above) in one clean
-  checkout, with no stage input changed after fe46824. `--release` has not
+  signoff-8's layout (run eco-b-13) finds every tap, takes 72 spares within
+  30 gates a change and routes clean at its third attempt, once two
+  spares in a tightly packed cluster are left out. A `make signoff` of
+  commit 82d2912 from a clean checkout then failed B on three items (run
+  tie-1):
+  * **setup at SS, -25.0 ps**, from the tie key's spare flops into the
+    trackers. The spare flops are x1 LVT cells on the registers' branch
+    of the clock tree, which shares no path with the compare's gated
+    clock, so B's key paths read 43 to 81 ps less slack than A's paths
+    from the sequence registers, and signoff-8's layout leaves A's
+    compare no such room. A metal-only ECO cannot move a flop to another
+    leaf. A 60 ps margin on those paths in A's flow took B's estimate at
+    global route from -53.3 to -35.7 ps. Sign-off read B 28 ps better than
+    that estimate on signoff-8's layout, which would still leave about
+    -8 ps, so the margin was not taken. The miss is listed in `signoff/pending`.
+  * **slew at SS, 5 pins over 320 ps** (worst 347.3 ps), all on
+    `rate_length[3]`'s net, which the ECO stretched to its mask gate.
+    Commit f884377 taps a far length register through a spare buffer
+    beside it. The estimate after global routing then finds no slew miss,
+    but no routed database or sign-off run has confirmed it.
+  * **the record check**, since B's recorded setup slack is eco-b-12's, on
+    signoff-7's layout. It is listed in `signoff/pending`.
+  B's own scripts and views have not run on this layout. The frozen
+  exception names the same 34 spare flops, which the ECO takes again on
+  this layout.
+* `make signoff` at one commit (82d2912) has built both levels only in the
+  clean checkout of run tie-1, which failed Revision B; this repository
+  holds no log of that run beyond its failing items. `--release` has not
   been run, so no release carries the current RTL. Release 1.0
   (`doc/release.rst`, commit db608b4) stands, with the 8-tap wrap as its
   known issue.
