@@ -130,9 +130,10 @@ What is left
   has not been confirmed on a routed database and a sign-off run.
 * The tie key's setup miss stands at -25.0 ps at SS on signoff-8's layout
   and is listed in ``signoff/pending`` with that figure. The ECO cannot
-  recover it: its flops are fixed cells on fixed leaves. A spare flop
-  cluster beside the compare whose flops join the compare's gated clock in
-  Revision A would give the key the same clock as the trackers. That is a
-  change to Revision A's clock tree and has not been tried.
+  recover it: its flops are fixed cells on fixed leaves. Spare flops
+  beside the compare that join the compare's gated clock in Revision A
+  would give the key the same clock as the trackers. That is a change to
+  Revision A's clock tree, and B's RTL would then have to load the key
+  behind the same gate for the equivalence check. It has not been tried.
 * The record check fails while B has no recorded sign-off on signoff-8's
   layout. It is listed in ``signoff/pending`` as well.
