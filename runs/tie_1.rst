@@ -17,14 +17,16 @@ The shift mode reads the same slew figures. The recorded setup slack is
 run eco-b-12's, on signoff-7's layout, because no sign-off of Revision B has
 been recorded on signoff-8's.
 
-We looked for the causes without a routed database. signoff-8's flow was
-rebuilt from an empty build folder at commit 82d2912 (``make THREADS=8
-ROUTE_THREADS=12``, whose stage inputs are those of fe46824) to its clock
-tree and global-route databases. Revision B's edits were made on each
-(``ECO_ROUTE=0``, with the committed list of spares to leave out) and timed
-at SS with ``flow/eco_b_timing.tcl`` on placement parasitics and the built
-tree. These figures are estimates, and the routed sign-off read the same
-paths about 28 to 36 ps better.
+signoff-8's flow was rebuilt from an empty build folder at commit 82d2912
+(``make THREADS=8 ROUTE_THREADS=12``, whose stage inputs are those of
+fe46824). It repeats signoff-8: placed -68.4 ps, -9.2 ps after the
+global-route repair, and 529,104 um of detailed route with 0 violations.
+Its timing ECO did not finish in this run. Revision B's edits were made on
+the rebuild's clock-tree and global-route databases (``ECO_ROUTE=0``, with
+the committed list of spares to leave out) and timed at SS with
+``flow/eco_b_timing.tcl`` on placement parasitics and the built tree.
+These figures are estimates, and the routed sign-off read the same paths
+about 28 to 36 ps better.
 
 Slew
 ----
