@@ -252,8 +252,8 @@ of the routed design, and from Revision B's late changes.
    * - E1
      - Revision B's tie-break lands on the one-cycle compare. Built from spare gates, the tie bus missed setup by 313 ps.
      - high
-     - B's tie key comes from cost-stage registers, with assertions that each compare sees its own block's lambda and the last cycle's key. Directed bench cases cover equal costs with different rate terms in every precision and with lambda 0. The key's spare flops took the logic's LVT threshold after run eco-b-2 (-37 ps before routing). Routed on signoff-5's database, the worst path through the tie key meets setup at SS by 5.8 ps in the flow's extracted view in run eco-b-5 and by 8.5 ps in run eco-b-6, whose key register of lambda not 0 drives the mask gates through a spare buffer (eco-b-5: seven spare inputs at up to 327.8 ps of slew, over 320 ps). B's RTL now writes the key's bit 0 as the constant 0, as the ECO ties it, with an assertion that every length is even. On signoff-7's layout the key's paths met setup by at least 42.6 ps (run eco-b-12). On signoff-8's layout they miss by 25.0 ps at sign-off: the spare flops sit on the registers' branch of the clock tree, which shares no path with the compare's gated clock, and A's compare paths keep too little slack for that. A 60 ps margin on those paths in A's flow was not enough and was not taken. Open, listed in ``signoff/pending``.
-     - ``test=tie_break`` in ``make bench-b``, B's assertions in every run of ``make assertions-b``, ``runs/eco_b_1.rst`` to ``runs/eco_b_3.rst``, ``runs/eco_b_5.rst``, ``runs/eco_b_6.rst``, ``runs/eco_b_12.rst``, ``runs/tie_1.rst``
+     - B's tie key comes from cost-stage registers, with assertions that each compare sees its own block's lambda and the last cycle's key. Directed bench cases cover equal costs with different rate terms in every precision and with lambda 0. The key's spare flops took the logic's LVT threshold after run eco-b-2 (-37 ps before routing). Routed on signoff-5's database, the worst path through the tie key meets setup at SS by 5.8 ps in the flow's extracted view in run eco-b-5 and by 8.5 ps in run eco-b-6, whose key register of lambda not 0 drives the mask gates through a spare buffer (eco-b-5: seven spare inputs at up to 327.8 ps of slew, over 320 ps). B's RTL now writes the key's bit 0 as the constant 0, as the ECO ties it, with an assertion that every length is even. On signoff-7's layout the key's paths met setup by at least 42.6 ps (run eco-b-12). On signoff-8's layout they miss by 26.0 ps at sign-off (run eco-b-14): the spare flops sit on the registers' branch of the clock tree, which shares no path with the compare's gated clock, and A's compare paths keep too little slack for that. A 60 ps margin on those paths in A's flow was not enough and was not taken (run tie-1). Open, listed in ``signoff/pending``.
+     - ``test=tie_break`` in ``make bench-b``, B's assertions in every run of ``make assertions-b``, ``runs/eco_b_1.rst`` to ``runs/eco_b_3.rst``, ``runs/eco_b_5.rst``, ``runs/eco_b_6.rst``, ``runs/eco_b_12.rst``, ``runs/tie_1.rst``, ``runs/eco_b_14.rst``
    * - E2
      - Revision B's sticky clamp flag must obey the status snapshot's rules.
      - medium

@@ -12,10 +12,11 @@ clock, power and test the block. Its figures come from the layout of the
 current RTL, with the 23-bit 8-tap vertical sum and the SATD's and the
 filter history's registered arrays as packed vectors (commit 4c775eb), in
 run signoff-8. That layout keeps release 1.0's outline, pins and power
-grid. Revision B's ECO on it (run eco-b-13) is routed but fails sign-off
-on setup at SS (-25.0 ps on the tie key's paths, run tie-1), so the
-Revision B section's figures come from run eco-b-12, its ECO on the layout
-of the RTL at commit 7b6c4a7.
+grid. Revision B's ECO on it (run eco-b-14) is routed clean and passes
+sign-off except for setup at SS (-26.0 ps on the tie key's paths) and the
+frozen check's count of new vias as M1 changes, both listed in
+``signoff/pending``, so Revision B is not signed off. The Revision B
+section's figures come from run eco-b-14.
 
 Pins
 ----
@@ -640,7 +641,7 @@ Revision B is a metal-only respin of Revision A's routed database. For the
 top nothing moves: the outline, the pins and their order, the power grid
 and the feed points are those of Revision A. All cells, the placement, the
 clock tree, M1 and every layer below it are XOR-identical to Revision A
-(run eco-b-12), and only nets that the change touches are routed again, on
+(run eco-b-14), and only nets that the change touches are routed again, on
 M2 to M7; Revision B keeps Revision A's M1-to-M2 vias on those nets in
 place, and its new vias stand inside their pins' M1. A repair after the
 route lengthens the rerouted nets' M2 where it ended diagonally too near a

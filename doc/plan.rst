@@ -531,11 +531,11 @@ so its tap goes through a spare buffer beside it. The netlist of the
 packed arrays (commit 4c775eb) also keeps no net for the status address
 decode, only the zero test of address bits 7 to 2, so the status term is
 built from that and the two low address bits. On run signoff-8's layout
-(run eco-b-13) the ECO takes 25 gates and 31 flops for the tie-break, whose
-lambda OR finds its taps elsewhere in that netlist, and 13 gates and 3
-flops for the flag. Four of that layout's length registers lie more than
-30 um from their mask gates, so each is tapped through a spare buffer
-beside it, which makes 29 gates for the tie-break (run tie-1). All
+(run eco-b-14) the ECO takes 29 gates and 31 flops for the tie-break and
+13 gates and 3 flops for the flag. The tie-break's lambda OR finds its
+taps elsewhere in that netlist, and four of that layout's length registers
+lie more than 30 um from their mask gates, so each is tapped through a
+spare buffer beside it. All
 flops sit on their clock's free-running leaves, where the spare flops were
 placed. The tie key takes six flops a bit because it starts the compare's
 carry chain. Each tracker's compare gets its own copy near it, and one more

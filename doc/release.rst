@@ -52,12 +52,16 @@ empty build folder: ``SIGNOFF PASS`` with setup +11.2 ps at SS and hold
 chain rewire and a bar on delay cells in the timing ECO's slew repair, and
 a threshold-swap stage after the ECO (``flow/eco_vt.tcl``) that also
 mends slew misses of the nets that the ECO added. Revision B's ECO on
-that layout (run eco-b-13, ``runs/eco_b_13.rst``) is routed clean, but a
-clean checkout's ``make signoff`` of both levels (run tie-1,
-``runs/tie_1.rst``) failed Revision B on setup at SS (-25.0 ps on the tie
-key's paths), slew and the record check. Revision B is not signed off on
-that layout, and no ``--release`` run has been made, so it is not a
-release.
+that layout, with a spare buffer at each length register that lies far
+from its mask gate (run eco-b-14, ``runs/eco_b_14.rst``), routes clean at
+its first attempt, and its sign-off passes every item but setup at SS
+(-26.0 ps on the tie key's paths) and the frozen check's count of 42 new
+vias inside their pins as M1 changes, both listed in ``signoff/pending``;
+every own script of B passes. A ``make signoff`` of both levels from a
+clean checkout of commit f116230 (run signoff-9, ``runs/signoff_9.rst``)
+signs off Revision A with every own script passed, and ends Revision B
+SIGNOFF OPEN with nothing failing but those two rows. Revision B is not signed off on that layout, and no
+``--release`` run has been made, so it is not a release.
 
 The packed arrays mend the rtl check's failure on Revision B in run
 eco-b-12 (the layout of the RTL at 7b6c4a7): the arrays had been read as

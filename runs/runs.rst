@@ -443,6 +443,26 @@ macros excluded.
      - 
      - 
      - ``tie_1.rst``
+   * - eco-b-14
+     - f99774e (a clean checkout on the build folder of tie-1's rebuild: signoff-8's timing ECO, swaps and final stage again, then Revision B)
+     - Revision B's ECO with the length taps, routed clean at the first attempt, its sign-off (slew met; open on setup and the 'tool:' row; the record item failed only on its stale pending row) and every own script of B passed
+     - -26.0 (B)
+     - 0.306 (B)
+     - +8.8 (B)
+     - 0
+     - 0
+     - 12,996 (B)
+     - ``eco_b_14.rst``
+   * - signoff-9
+     - f116230 (a clean checkout's ``make signoff`` on the same build folder)
+     - sign-off of both levels, nothing rebuilt: A SIGNOFF PASS with every own script passed; B SIGNOFF OPEN on the setup and 'tool:' rows of ``signoff/pending``, record passed, every own script passed; both levels' views and pin checks
+     - +11.2 (A), -26.0 (B)
+     - 0 (A), 0.306 (B)
+     - +8.8
+     - 0
+     - 0
+     - 12,996
+     - ``signoff_9.rst``
 
 Added cells of the routed runs
 ------------------------------

@@ -29,15 +29,16 @@ at commit f96d116 (the 8-tap vertical sum 23 bits wide), with the SATD's
 and the filter history's registered arrays written as packed vectors by
 commit 4c775eb. They come from run signoff-8 (`runs/signoff_8.rst`),
 `make signoff-a` from an empty build folder, whose last steps ran at commit
-fe46824. Revision B is not signed off on that layout. Its ECO there (run
-eco-b-13, `runs/eco_b_13.rst`) routes clean, and a `make signoff` of
-commit 82d2912 from a clean checkout failed B on setup, slew and the
-record check (run tie-1, `runs/tie_1.rst`). Where no figure of B on
-signoff-8's layout exists, B's rows give run eco-b-12, B's ECO on the
-layout of the RTL at commit 7b6c4a7 (run signoff-7), and say so. The run table (`runs/runs.rst`) gives each
-run's commit. The level is flat, so sign-off's timing is the flat timing.
-Release 1.0 (`doc/release.rst`) was built from the RTL before the 8-tap
-mend, with its own figures.
+fe46824. Revision B's figures come from run eco-b-14 (`runs/eco_b_14.rst`),
+its ECO with the length taps on that layout, routed and put through sign-off at
+commit f99774e. A `make signoff` of both levels from a clean checkout of
+commit f116230, on eco-b-14's build folder, whose content stamps rebuilt
+nothing (run signoff-9, `runs/signoff_9.rst`), repeats both sign-offs: Revision A SIGNOFF PASS with every own script passed, and
+Revision B SIGNOFF OPEN on the two rows of `signoff/pending`, with every
+own script passed. The run
+table (`runs/runs.rst`) gives each run's commit. The level is flat, so
+sign-off's timing is the flat timing. Release 1.0 (`doc/release.rst`) was
+built from the RTL before the 8-tap mend, with its own figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,15 +61,15 @@ mend, with its own figures.
 | SLVT share | at most 25% of cells | 7.29% | signoff-8, own check |
 | mutants | sign-off's bar | 93% and 90%, survivors argued in `doc/design_review.rst` P6 | signoff-8 |
 | coverage | 90% lines and branches | 99.8% and 99.4% | signoff-8 |
-| Revision B, at most 30 spare gates a change | 30 gates each | 25 gates and 31 flops (tie-break), 13 gates and 3 flops (clamp flag) on signoff-8's layout; with the length taps of commit f884377, 29 gates and 31 flops for the tie-break (edits without routing) | eco-b-13; tie-1 |
-| Revision B, setup at SS | slack at least 0 | **-25.0 ps** on signoff-8's layout, from the tie key's spare flops into the trackers (19 of 23,489 endpoints), listed in `signoff/pending`; +21.2 ps on signoff-7's (B's new paths at least +42.6 ps), hold +5.6 ps at FF | `make signoff` at 82d2912 from a clean checkout (tie-1); eco-b-12, sign-off |
-| Revision B, data slew | 320 ps at SS | **5 pins over on signoff-8's layout** at commit 82d2912, worst 347.3 ps, all on `rate_length[3]`'s net to its mask gate; the ECO now taps such a register through a spare buffer (commit f884377), which leaves no slew miss in the estimate after global routing, not yet confirmed on a routed database | `make signoff` at 82d2912 (tie-1); tie-1 |
-| Revision B, recorded figures | sign-off's record check | **fails**: B's recorded setup slack is eco-b-12's, on signoff-7's layout; listed in `signoff/pending` | `make signoff` at 82d2912 (tie-1) |
-| Revision B, routing and DRC | clean | on signoff-8's layout the third route is clean (0 router violations), after two routes that left markers at spares now left out; clean on signoff-7's | eco-b-13; eco-b-12, sign-off |
-| Revision B, proved equal to its RTL | pass | on signoff-7's, equivalence against B's synthesized RTL passed and the rtl check failed (687 registers) on register names, which the packed arrays mend: the rtl check passes on both revisions' synthesized netlists of the current RTL (run rtl-names-1) | eco-b-12, sign-off; rtl-names-1 |
-| Revision B, cells, placement, tree unchanged | frozen | on signoff-7's layout placement and clock tree pass with exactly the 34 renamed flops excepted (the same 34 spares on signoff-8's); M1 counted changed at 32 new vias inside their pins (the 'tool:' row) | eco-b-12, sign-off |
-| Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and the 19 layers below V1 XOR-identical to Revision A, on signoff-7's layout | eco-b-12, own check |
-| Revision B, scan chains and reset | every chain shifts, no unknown control output | on signoff-7's layout 16 chains shift after exactly their lengths under the ECO's new names; 7 handshake outputs known after reset in the final netlist | eco-b-12, own checks |
+| Revision B, at most 30 spare gates a change | 30 gates each | 29 gates and 31 flops (tie-break), 13 gates and 3 flops (clamp flag) | eco-b-14 |
+| Revision B, setup at SS | slack at least 0 | **-26.0 ps**, from the tie key's spare flops into the trackers (19 of 23,489 endpoints), listed in `signoff/pending`; hold +8.8 ps at FF | eco-b-14, sign-off; signoff-9 |
+| Revision B, data slew | 320 ps at SS | met in both modes at every corner; worst 285.7 ps at SS, on a net of Revision A | eco-b-14, sign-off; signoff-9 |
+| Revision B, recorded figures | sign-off's record check | pass: B's figures of eco-b-14 are recorded in `runs/signoff.csv`, and signoff-9's equal them | signoff-9 |
+| Revision B, routing and DRC | clean | clean at the first route (0 router violations); routing and DRC pass | eco-b-14, sign-off |
+| Revision B, proved equal to its RTL | pass | pass: the final netlist against B's synthesized netlist (equivalence) and against B's RTL (rtl check) | eco-b-14, sign-off; signoff-9 |
+| Revision B, cells, placement, tree unchanged | frozen | placement and clock tree pass with exactly the 34 renamed flops excepted; M1 counted changed at 42 new vias inside their pins (the 'tool:' row) | eco-b-14, sign-off |
+| Revision B, every layer below V1 XOR-identical | XOR finds nothing | M1 and the 19 layers below V1 XOR-identical to Revision A | eco-b-14, own check |
+| Revision B, scan chains and reset | every chain shifts, no unknown control output | 16 chains shift after exactly their lengths under the ECO's new names; 7 handshake outputs known after reset in the final netlist | eco-b-14, own checks |
 Misses are in bold. Paths through the macros rest on their typical-only
 timing views and are estimates. The tree's figures are read with the
 timing view's 5% late derate.
@@ -76,15 +77,8 @@ timing view's 5% late derate.
 ## What is closed and what is open
 
 This README's figures come from runs signoff-8 (commits 4c775eb, bc76e09
-and fe46824), eco-b-13 (commits fe46824 and bd0b3ad), tie-1 (a `make
-signoff` of commit 82d2912 from a clean checkout, and estimates on
-signoff-8's tree and global-route databases at commits 82d2912 and
-f884377) and, for Revision B's sign-off on the earlier layout, eco-b-12
-(commit 8743c77, on the layout of the RTL at 7b6c4a7). Commit 1e27a17 adds
-to the ECO's committed list of spares to leave out the one that eco-b-13's
-third attempt left out at run time, commit f884377 adds the length taps to
-the ECO, and commit 1a5b4ea adds the scan_out check to `reset_x`. Other
-later commits change documents and run records.
+and fe46824), eco-b-14 (commit f99774e) and signoff-9 (commit f116230).
+Later commits change documents and run records only.
 
 Closed:
 
@@ -101,8 +95,16 @@ Closed:
 * Revision A (`amaryllis`) is signed off: in run signoff-8, `make
   signoff-a` from an empty build folder, `signoff run
   signoff/amaryllis.toml --record` ended SIGNOFF PASS (28 checks) and
-  every own script passed. Its hand-off views were written from it
-  (`make views`), and their pin check passes.
+  every own script passed. Run signoff-9 repeats it at commit f116230:
+  SIGNOFF PASS (29 checks), the same figures, every own script passed. Its hand-off views are written (`make views`), and
+  their pin check passes (signoff-9).
+* Revision B's ECO (`amaryllis_b`) on signoff-8's layout (run eco-b-14)
+  finds every tap, takes 76 spares within 30 gates a change, and routes
+  clean at its first attempt. Its sign-off passes slew and load at every
+  corner, equivalence with B's synthesized netlist, the rtl check against
+  B's RTL, LVS, DRC, routing, gate simulation, hold and the record check
+  (signoff-9), and every own script of B passes. B's hand-off views are written (`make
+  views VIEWS_LEVEL=amaryllis_b`), and their pin check passes (signoff-9).
 * The flow runs from make: synthesis, the floorplan, the scan swap, the
   power grid, placement, spares and scan stitching, the clock trees, global
   and detailed routing, the timing ECO (which rewires buffer chains on
@@ -120,41 +122,27 @@ Closed:
 
 Open:
 
-* Revision B (`amaryllis_b`) is not signed off at this commit. Its ECO on
-  signoff-8's layout (run eco-b-13) finds every tap, takes 72 spares within
-  30 gates a change and routes clean at its third attempt, once two
-  spares in a tightly packed cluster are left out. A `make signoff` of
-  commit 82d2912 from a clean checkout then failed B on three items (run
-  tie-1):
-  * **setup at SS, -25.0 ps**, from the tie key's spare flops into the
-    trackers. The spare flops are x1 LVT cells on the registers' branch
-    of the clock tree, which shares no path with the compare's gated
-    clock, so B's key paths read 43 to 81 ps less slack than A's paths
-    from the sequence registers, and signoff-8's layout leaves A's
-    compare no such room. A metal-only ECO cannot move a flop to another
-    leaf. A 60 ps margin on those paths in A's flow took B's estimate at
-    global route from -53.3 to -35.7 ps. Sign-off read B 28 ps better than
-    that estimate on signoff-8's layout, which would still leave about
-    -8 ps, so the margin was not taken. The miss is listed in `signoff/pending`.
-  * **slew at SS, 5 pins over 320 ps** (worst 347.3 ps), all on
-    `rate_length[3]`'s net, which the ECO stretched to its mask gate.
-    Commit f884377 taps a far length register through a spare buffer
-    beside it. The estimate after global routing then finds no slew miss,
-    but no routed database or sign-off run has confirmed it.
-  * **the record check**, since B's recorded setup slack is eco-b-12's, on
-    signoff-7's layout. It is listed in `signoff/pending`.
-  B's own scripts and views have not run on this layout. The frozen
-  exception names the same 34 spare flops, which the ECO takes again on
-  this layout.
-* `make signoff` at one commit (82d2912) has built both levels only in the
-  clean checkout of run tie-1, which failed Revision B; this repository
-  holds no log of that run beyond its failing items. `--release` has not
-  been run, so no release carries the current RTL. Release 1.0
-  (`doc/release.rst`, commit db608b4) stands, with the 8-tap wrap as its
-  known issue.
-* Sign-off's frozen check counts Revision B's new M1-to-M2 vias, each
-  inside its pin's M1, as M1 changes (32 in eco-b-12); the own GDS
-  comparison (`make own-gds_layers`) stands in for that 'tool:' row.
+* Revision B is not signed off. Its sign-off ends SIGNOFF OPEN, with
+  nothing failing but two rows of `signoff/pending`:
+  * **setup at SS, -26.0 ps**, from the tie key's spare flops into the
+    trackers (19 endpoints). The spare flops are x1 LVT cells on the
+    registers' branch of the clock tree, which shares no path with the
+    compare's gated clock, so B's key paths read 43 to 81 ps less slack
+    than A's paths from the sequence registers at the tree stage, and
+    signoff-8's layout leaves A's compare no such room. A metal-only ECO
+    cannot move a flop to another leaf. A 60 ps margin on those paths in
+    A's flow took B's estimate at global route from -53.3 to -35.7 ps,
+    about -8 ps once routed, and was not taken (run tie-1). A fix needs
+    a change to Revision A's layout, such as spare flops beside the
+    compare on its gated clock with B's key register behind the same gate
+    in B's RTL; it has not been tried.
+  * the frozen check counts Revision B's 42 new M1-to-M2 vias, each
+    inside its pin's M1, as M1 changes. This is a 'tool:' row: the own GDS
+    comparison (`make own-gds_layers`) stands in and finds M1 and every
+    layer below V1 equal.
+* `--release` has not been run, so no release carries the current RTL.
+  Release 1.0 (`doc/release.rst`, commit db608b4) stands, with the 8-tap
+  wrap as its known issue.
 * Placed timing in signoff-8 missed the project's own -42 ps target at
   -68.4 ps, on the SATD's `set_c5` select, whose buffer tree runs 75.8 um;
   the clock tree's repair brought it to -35.8 ps and the routed design
@@ -199,7 +187,7 @@ stage only when the content of its inputs changes. Runs pin their thread
 count (`THREADS`, 4 by default, and `ROUTE_THREADS` for detailed routing and
 the ECO's route, `THREADS` by default). Runs signoff-4 to signoff-8 were
 made with `THREADS=8 ROUTE_THREADS=12`, Revision B's ECO in runs eco-b-5
-to eco-b-9 with `THREADS=12`, and in runs eco-b-11 and eco-b-12 with
+to eco-b-9 with `THREADS=12`, and in runs eco-b-11, eco-b-12 and eco-b-14 with
 `THREADS=8 ROUTE_THREADS=12`. Both sessions of each attempt of Revision B's
 ECO run at `ECO_B_THREADS` (`ROUTE_THREADS` by default), so that
 `make signoff THREADS=8 ROUTE_THREADS=12` repeats both levels' runs. Revision B's steps rerun on the content of
