@@ -27,18 +27,19 @@ congestion map after global routing is `runs/signoff_8_congestion.png`.
 The figures of Revision A are those of the current RTL: frozen in function
 at commit f96d116 (the 8-tap vertical sum 23 bits wide), with the SATD's
 and the filter history's registered arrays written as packed vectors by
-commit 4c775eb. They come from run signoff-8 (`runs/signoff_8.rst`),
-`make signoff-a` from an empty build folder, whose last steps ran at commit
-fe46824. Revision B's figures come from run eco-b-14 (`runs/eco_b_14.rst`),
-its ECO with the length taps on that layout, routed and put through sign-off at
-commit f99774e. A `make signoff` of both levels from a clean checkout of
-commit f116230, on eco-b-14's build folder, whose content stamps rebuilt
-nothing (run signoff-9, `runs/signoff_9.rst`), repeats both sign-offs: Revision A SIGNOFF PASS with every own script passed, and
-Revision B SIGNOFF OPEN on the two rows of `signoff/pending`, with every
-own script passed. The run
-table (`runs/runs.rst`) gives each run's commit. The level is flat, so
-sign-off's timing is the flat timing. Release 1.0 (`doc/release.rst`) was
-built from the RTL before the 8-tap mend, with its own figures.
+commit 4c775eb. They come from run signoff-8 (`runs/signoff_8.rst`), `make
+signoff-a` from an empty build folder, whose last steps ran at commit
+fe46824. Revision B's figures come from run eco-b-14
+(`runs/eco_b_14.rst`), its ECO with the length taps on that layout, routed
+and put through sign-off at commit f99774e. A `make signoff` of both
+levels from a clean checkout of commit f116230, on eco-b-14's build
+folder, whose content stamps rebuilt nothing (run signoff-9,
+`runs/signoff_9.rst`), repeats both sign-offs: Revision A SIGNOFF PASS
+with every own script passed, and Revision B SIGNOFF OPEN on the two rows
+of `signoff/pending`, with every own script passed. The run table
+(`runs/runs.rst`) gives each run's commit. The level is flat, so sign-
+off's timing is the flat timing. Release 1.0 (`doc/release.rst`) was built
+from the RTL before the 8-tap mend, with its own figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
