@@ -37,9 +37,9 @@ folder, whose content stamps rebuilt nothing (run signoff-9,
 `runs/signoff_9.rst`), repeats both sign-offs: Revision A SIGNOFF PASS
 with every own script passed, and Revision B SIGNOFF OPEN on the two rows
 of `signoff/pending`, with every own script passed. The run table
-(`runs/runs.rst`) gives each run's commit. The level is flat, so sign-
-off's timing is the flat timing. Release 1.0 (`doc/release.rst`) was built
-from the RTL before the 8-tap mend, with its own figures.
+(`runs/runs.rst`) gives each run's commit. The level is flat, so
+sign-off's timing is the flat timing. Release 1.0 (`doc/release.rst`) was
+built from the RTL before the 8-tap mend, with its own figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
